@@ -82,3 +82,9 @@ max    = 64
 [[goal]]
 figure = "subcarrier_rate_msps"     # recorded: 66 M subcarrier-symbols/s at LANES = 4
 value  = "1000 / (bench_subcarrier_cycles * period_ns)"
+
+# ---------------------------------------------------------------- outline
+
+[[goal]]
+figure = "die_area_um2"             # outline frozen at RTL freeze: die 50,851.4 um2
+max    = 50852
