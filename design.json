@@ -6,6 +6,7 @@
     "rtl/evm_clock_gate.sv",
     "rtl/evm_sync.sv",
     "rtl/evm_reset_sync.sv",
+    "rtl/evm_stream_slice.sv",
     "rtl/evm_obs_in.sv",
     "rtl/evm_staging.sv",
     "rtl/evm_wgt_addr.sv",

@@ -24,14 +24,25 @@ module evm_wgt_load (
   output logic [255:0] write_data
 );
 
-  // ---------------------------------------------------------------- clock gate
+  // ---------------------------------------------------------------- clock gates
 
+  // The port stage runs only while beats are offered or held, and the word
+  // pairing only while a registered beat or a write is pending.
+  logic port_clk;
   logic load_clk;
+  logic beat_valid_q;
   logic write_valid_q;
+
+  evm_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (wgt_tvalid || beat_valid_q || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
 
   evm_clock_gate u_load_gate (
     .clk         (clk),
-    .enable      (wgt_tvalid || write_valid_q || !reset_n),
+    .enable      (beat_valid_q || write_valid_q || !reset_n),
     .test_enable (scan_en),
     .gated_clk   (load_clk)
   );
@@ -50,7 +61,7 @@ module evm_wgt_load (
   assign good_end   = accept && final_beat && wgt_tlast;
   assign bad_end    = accept && (final_beat != wgt_tlast);
 
-  always_ff @(posedge load_clk) begin
+  always_ff @(posedge port_clk) begin
     if (!reset_n) begin
       beat_q <= '0;
     end else if (accept) begin
@@ -81,9 +92,42 @@ module evm_wgt_load (
     end
   end
 
+  // The last word of a set is written one cycle after the port takes its
+  // beat, so the set is reported loaded one cycle after it is complete. It
+  // is reported not loaded as soon as it is no longer complete.
+  logic complete_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      complete_seen_q <= 1'b0;
+    end else begin
+      complete_seen_q <= complete_q;
+    end
+  end
+
   assign wgt_tready       = ready_q;
-  assign loaded           = complete_q;
+  assign loaded           = complete_q && complete_seen_q;
   assign event_load_error = load_error_q;
+
+  // ---------------------------------------------------------------- port register
+
+  // Each taken beat lands here with its index, so that the 128 pairing
+  // registers are enabled from a register and not from the port.
+  logic [127:0] beat_data_q;
+  logic [9:0]   beat_index_q;
+
+  always_ff @(posedge port_clk) begin
+    if (!reset_n) begin
+      beat_valid_q <= 1'b0;
+    end else begin
+      beat_valid_q <= accept;
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    beat_data_q  <= wgt_tdata;
+    beat_index_q <= beat_q;
+  end
 
   // ---------------------------------------------------------------- word pairing
 
@@ -97,19 +141,19 @@ module evm_wgt_load (
     if (!reset_n) begin
       write_valid_q <= 1'b0;
     end else begin
-      write_valid_q <= accept && beat_q[0];
+      write_valid_q <= beat_valid_q && beat_index_q[0];
     end
   end
 
   always_ff @(posedge load_clk) begin
-    if (accept && !beat_q[0]) begin
-      even_q <= wgt_tdata;
+    if (beat_valid_q && !beat_index_q[0]) begin
+      even_q <= beat_data_q;
     end
-    if (accept && beat_q[0]) begin
-      write_bank_q    <= beat_q[3];
-      write_address_q <= {beat_q[9:4], beat_q[2:1]};
+    if (beat_valid_q && beat_index_q[0]) begin
+      write_bank_q    <= beat_index_q[3];
+      write_address_q <= {beat_index_q[9:4], beat_index_q[2:1]};
       for (int layer = 0; layer < 4; layer++) begin
-        write_data_q[64*layer +: 64] <= {wgt_tdata[32*layer +: 32], even_q[32*layer +: 32]};
+        write_data_q[64*layer +: 64] <= {beat_data_q[32*layer +: 32], even_q[32*layer +: 32]};
       end
     end
   end

@@ -405,14 +405,57 @@ module mottramite_evm (
   logic         event_saturated;
   logic         event_rb_invalid;
 
+  // --------------------------------------------------------------------------
+  // Port register slices
+  // --------------------------------------------------------------------------
+
+  // The observation and reference streams land in a register slice next to
+  // their pins, so that no port drives a wide fan-out or a wire across the
+  // core. The weight loader registers its port itself.
+  logic         obs_valid;
+  logic         obs_ready;
+  logic [23:0]  obs_sample;
+  logic         obs_last;
+  logic [1:0]   obs_flags;
+
+  evm_stream_slice #(.WIDTH(27)) u_obs_slice (
+    .clk       (clk),
+    .reset_n   (core_reset_n),
+    .scan_en   (scan_en),
+    .in_valid  (obs_tvalid),
+    .in_ready  (obs_tready),
+    .in_data   ({obs_tlast, obs_tuser, obs_tdata[23:0]}),
+    .out_valid (obs_valid),
+    .out_ready (obs_ready),
+    .out_data  ({obs_last, obs_flags, obs_sample})
+  );
+
+  logic         ref_valid;
+  logic         ref_ready;
+  logic [63:0]  ref_data;
+  logic         ref_last;
+  logic [1:0]   ref_flags;
+
+  evm_stream_slice #(.WIDTH(67)) u_ref_slice (
+    .clk       (clk),
+    .reset_n   (core_reset_n),
+    .scan_en   (scan_en),
+    .in_valid  (ref_tvalid),
+    .in_ready  (ref_tready),
+    .in_data   ({ref_tlast, ref_tuser, ref_tdata}),
+    .out_valid (ref_valid),
+    .out_ready (ref_ready),
+    .out_data  ({ref_last, ref_flags, ref_data})
+  );
+
   evm_obs_in u_obs_in (
     .clk                 (clk),
     .reset_n             (core_reset_n),
-    .obs_tvalid          (obs_tvalid),
-    .obs_tready          (obs_tready),
-    .obs_tdata           (obs_tdata),
-    .obs_tlast           (obs_tlast),
-    .obs_tuser           (obs_tuser),
+    .obs_tvalid          (obs_valid),
+    .obs_tready          (obs_ready),
+    .obs_tdata           ({8'd0, obs_sample}),
+    .obs_tlast           (obs_last),
+    .obs_tuser           (obs_flags),
     .run                 (run),
     .observe             (observe),
     .hold                (hold),
@@ -540,11 +583,11 @@ module mottramite_evm (
     .clk        (clk),
     .reset_n    (core_reset_n),
     .scan_en    (scan_en),
-    .ref_tvalid (ref_tvalid),
-    .ref_tready (ref_tready),
-    .ref_tdata  (ref_tdata),
-    .ref_tlast  (ref_tlast),
-    .ref_tuser  (ref_tuser),
+    .ref_tvalid (ref_valid),
+    .ref_tready (ref_ready),
+    .ref_tdata  (ref_data),
+    .ref_tlast  (ref_last),
+    .ref_tuser  (ref_flags),
     .store      (reference_store),
     .wait_first (reference_wait_first),
     .pop        (reference_pop),
