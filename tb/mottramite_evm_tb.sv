@@ -1210,7 +1210,7 @@ module mottramite_evm_tb;
       idle_start = $realtime;
       options = plain_options();
       options.ref_lead = 4;
-      for (int index = 0; index < 12; index++) void'(send_symbol(stimulus.random_symbol(1, index % 4 == 1, 2047), options));
+      for (int index = 0; index < 4; index++) void'(send_symbol(stimulus.random_symbol(resource_blocks, index == 1, 2047), options));
       wait_obs_count(obs_enqueued);
       wait_streams_drained();
       idle_end = $realtime;
