@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # floorplan.py
-# Core outline from the synthesized area
+# Frozen core outline and its utilization
 # ----------------------------------------------------------------------------
 
 import math
@@ -45,11 +45,13 @@ site_width = site.getWidth()
 m4_pitch = tech.getDB().getTech().findLayer("M4").getPitch()
 height_step = row_height * m4_pitch // math.gcd(row_height, m4_pitch)
 
-utilization = float(os.environ["UTILIZATION"])
-aspect = float(os.environ["ASPECT"])
-core_area = (cell_area + macro_area) / utilization
-core_height = round(math.sqrt(core_area / aspect) * dbu / height_step) * height_step
-core_width = round(core_area / (core_height / dbu) * dbu / site_width) * site_width
+# The outline was sized at RTL freeze from 48% utilization of the first
+# synthesized area, and is now held to those figures, so that a later RTL
+# change moves the utilization and not the outline.
+core_width = round(float(os.environ["CORE_WIDTH"]) * dbu / site_width) * site_width
+core_height = round(float(os.environ["CORE_HEIGHT"]) * dbu / height_step) * height_step
+assert abs(core_width / dbu - float(os.environ["CORE_WIDTH"])) < 1e-3, "core width off the site grid"
+assert abs(core_height / dbu - float(os.environ["CORE_HEIGHT"])) < 1e-3, "core height off the row and M4 grid"
 
 margin = round(float(os.environ["CORE_MARGIN"]) * dbu / height_step) * height_step
 die = (0, 0, core_width + 2 * margin, core_height + 2 * margin)
@@ -66,6 +68,7 @@ with open(f"{build}/floorplan.txt", "w") as report:
     report.write(f"macro_area_um2       {macro_area:10.1f}\n")
     report.write(f"core_width_um        {core_width / dbu:10.3f}\n")
     report.write(f"core_height_um       {core_height / dbu:10.3f}\n")
+    report.write(f"die_area_um2         {die[2] * die[3] / dbu**2:10.1f}\n")
     report.write(f"utilization_pct      {100 * (cell_area + macro_area) * dbu**2 / (core_width * core_height):10.1f}\n")
 
 design.writeDb(f"{build}/2_1_floorplan.odb")

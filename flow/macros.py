@@ -21,9 +21,10 @@ core = block.getCoreArea()
 
 # ---------------------------------------------------------------- slots
 
-# The core is split into seven columns of equal width: the input region,
-# lanes 0 to 3, and two back-end columns. Each macro column holds a north
-# and a south pair, the west macro mirrored (MY, pins east) and the east one
+# West of the macro columns lies the input region, whose width the flow
+# sets. The rest of the core is split into six columns of equal width: lanes
+# 0 to 3 and two back-end columns. Each macro column holds a north and a
+# south pair, the west macro mirrored (MY, pins east) and the east one
 # unmirrored (R0, pins west), so that both face the pin channel between them.
 weight_bank = re.compile(r"u_wbank_l(\d)_s(\d)_b(\d)\b")
 grid_estimate = re.compile(r"u_grid_est_l(\d)\b")
@@ -59,8 +60,10 @@ if len(slots) != 24:
 
 site_width = block.getRows()[0].getSite().getWidth()
 columns = 7
-column_edges = [core.xMin() + round(index * core.dx() / columns / site_width) * site_width
-                for index in range(columns)] + [core.xMax()]
+input_width = round(float(os.environ["INPUT_REGION"]) * dbu / site_width) * site_width
+macro_span = core.dx() - input_width
+column_edges = [core.xMin()] + [core.xMin() + input_width + round(index * macro_span / (columns - 1) / site_width) * site_width
+                                for index in range(columns - 1)] + [core.xMax()]
 
 macro_width = macros[0].getMaster().getWidth()
 macro_height = macros[0].getMaster().getHeight()

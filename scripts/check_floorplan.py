@@ -58,13 +58,15 @@ for inst in macros:
         report("macro_name", False, f"{name} is no weight or grid macro")
 report("macro_count", len(expected) == 24, f"{len(expected)} macros")
 
-column_width = core.dx() / COLUMNS
+input_width = float(os.environ["INPUT_REGION"]) * dbu
+column_width = (core.dx() - input_width) / (COLUMNS - 1)
 for inst in macros:
     if inst.getName() not in expected:
         continue
     column, north, west = expected[inst.getName()]
     box = inst.getBBox()
-    found_column = int(((box.xMin() + box.xMax()) / 2 - core.xMin()) // column_width)
+    centre = (box.xMin() + box.xMax()) / 2 - core.xMin()
+    found_column = 0 if centre < input_width else 1 + int((centre - input_width) // column_width)
     flush = box.yMax() == core.yMax() if north else box.yMin() == core.yMin()
     orient = "MY" if west else "R0"
     report("macro_place", found_column == column and flush,
