@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # chains.py
-# Scan chains stitched by placed location
+# Port cells beside their pins, scan chains stitched by location
 # ----------------------------------------------------------------------------
 
 import os
@@ -19,6 +19,80 @@ design = Design(tech)
 design.readDb(f"{build}/3_1_global.odb")
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
+
+# ---------------------------------------------------------------- port cells
+
+# The registers that a stream port reaches through logic, the logic in
+# between, and the registers that drive its outputs are moved into a strip
+# along their pins' edge, sized for their cells at 30% density and at least
+# 8 um wide. Global placement pulls them to their loads, so that stream bits
+# crossed up to 250 um of the core before their first register. The repair
+# stage legalizes them. A fence in global placement made it diverge
+# (GPL-0305).
+def is_register(inst):
+    return inst.getMaster().findMTerm("CLK") is not None
+
+
+def port_stage(patterns, depth=6):
+    names = [bterm.getName() for bterm in block.getBTerms()
+             if any(re.fullmatch(pattern, bterm.getName()) for pattern in patterns)]
+    if not names:
+        sys.exit(f"chains.py: no port matches {patterns}")
+    stage = set()
+    for name in names:
+        bterm = block.findBTerm(name)
+        net = bterm.getNet()
+        if net is None:
+            continue
+        if bterm.getIoType() == "INPUT":
+            frontier = [net]
+            for _ in range(depth):
+                following = []
+                for current in frontier:
+                    for iterm in current.getITerms():
+                        inst = iterm.getInst()
+                        if not iterm.isInputSignal() or inst.getMaster().isBlock() or inst.getName() in stage:
+                            continue
+                        stage.add(inst.getName())
+                        if not is_register(inst):
+                            following += [out.getNet() for out in inst.getITerms()
+                                          if out.isOutputSignal() and out.getNet() is not None]
+                frontier = following
+        else:
+            for iterm in net.getITerms():
+                if iterm.isOutputSignal() and not iterm.getInst().getMaster().isBlock():
+                    stage.add(iterm.getInst().getName())
+    return [block.findInst(name) for name in sorted(stage)]
+
+
+core = block.getCoreArea()
+macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+channel_low = max(box.yMax() for box in macros if box.yMin() == core.yMin())
+channel_high = min(box.yMin() for box in macros if box.yMax() == core.yMax())
+
+
+def move_beside(insts, side, name, density=0.3, minimum=8.0):
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts)
+    width = int(max(minimum * dbu, area / ((channel_high - channel_low) * density)))
+    moved = 0
+    for inst in insts:
+        x, y = inst.getLocation()
+        master = inst.getMaster()
+        if side == "west":
+            new_x = min(x, core.xMin() + width)
+        else:
+            new_x = max(x, core.xMax() - width - master.getWidth())
+        new_y = min(max(y, channel_low), channel_high - master.getHeight())
+        if (new_x, new_y) != (x, y):
+            inst.setLocation(new_x, new_y)
+            moved += 1
+    registers = sum(1 for inst in insts if is_register(inst))
+    print(f"Port cells {name}: {len(insts)} cells, {registers} registers, {moved} moved "
+          f"into {width / dbu:.2f} um along the {side} edge")
+
+
+move_beside(port_stage([r"obs_.*"]), "west", "observation")
+move_beside(port_stage([r"ref_.*", r"wgt_.*"]), "east", "reference and weight")
 
 # ---------------------------------------------------------------- clock of each scan flop
 

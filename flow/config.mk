@@ -31,6 +31,7 @@ cell_libs                = $(foreach vt,$(VT_LIST), \
 export MACRO_LIBS       := $(LIB_DIR)/fakeram_256x64.lib
 export SLOW_LIBS        := $(strip $(call cell_libs,SS))
 export FAST_LIBS        := $(strip $(call cell_libs,FF))
+export TYPICAL_LIBS     := $(strip $(call cell_libs,TT))
 export SEQ_LIB          := $(LIB_DIR)/asap7sc7p5t_SEQ_$(word 1,$(VT_LIST))VT_SS_nldm_220123.lib
 
 export SET_RC_TCL       := $(PLATFORM_DIR)/setRC.tcl
@@ -56,9 +57,14 @@ export PASS_BUFFER      := BUFx2_ASAP7_75t_$(word 1,$(VT_LIST)) A Y
 
 # ---------------------------------------------------------------- floorplan
 
-export UTILIZATION      := 0.48
-export ASPECT           := 2.5
+# Outline frozen at RTL freeze: 48% utilization of the first synthesized
+# area at 2.5:1, die 50,851.4 um2
+export CORE_WIDTH       := 347.058
+export CORE_HEIGHT      := 140.400
 export CORE_MARGIN      := 2.16
+# The input region west of the lane columns, one seventh of the core in
+# the first pass
+export INPUT_REGION     := 49.58
 export PIN_CHANNEL      := 14.0
 export MACRO_HALO       := 1.0
 export CHANNEL_DENSITY  := 0.5
@@ -105,6 +111,14 @@ export HOLD_MARGIN      := 10
 # share of its tracks in reserve.
 export CLOCK_MIN_LAYER  := M4
 export GRT_ADJUSTMENTS  := M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1
+
+# Extracted parasitics took up to 19.5 ps of hold slack from the global
+# route's estimate on the worst endpoints of the first full pass.
+export GROUTE_HOLD_MARGIN := 20
+
+# Routing and the ECO took 34 ps of setup between the global route and
+# sign-off in the first full pass.
+export GROUTE_SETUP_MARGIN := 20
 
 # ---------------------------------------------------------------- detailed route
 

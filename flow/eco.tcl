@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.tcl
-# Timing repair on the routed database and reroute
+# Timing repair on the routed database and reroute of the changed nets
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
@@ -39,6 +39,38 @@ foreach net [$block getNets] {
   }
 }
 
+# ---------------------------------------------------------------- unloaded buffers
+
+# Repair can leave a buffer or inverter whose output drives nothing. Such a
+# cell serves no function and is removed. The tree builder's dummy loads
+# (clkload) stay, since they balance clock branches.
+set removed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkload* $name] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$output eq ""} {
+    continue
+  }
+  set net [$output getNet]
+  if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+    continue
+  }
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  incr removed
+}
+puts "ECO unloaded buffers removed: $removed"
+
 # ---------------------------------------------------------------- repair
 
 global_route -start_incremental
@@ -72,18 +104,18 @@ check_placement -verbose
 
 # ---------------------------------------------------------------- changed nets
 
-# The nets whose pins changed, or one of whose cells moved, get new guides.
-# Every signal wire is then removed and routed again on the guides, because
-# a detailed route that keeps the old wires stopped on pins left without
-# access (DRT-1231) on nets that the repair had not touched.
+# A net is routed again when its pins changed, or when one of its cells was
+# added, moved or resized. A resized cell has other pin shapes at the same
+# place, so its old wires no longer reach an access point (DRT-1231).
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_cells $name] || [lindex [dict get $before_cells $name] 1] ne [$inst getLocation]} {
+  if {![dict exists $before_cells $name]
+      || [dict get $before_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     dict set moved $name 1
   }
 }
-set rerouted 0
+set changed_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -98,27 +130,50 @@ foreach net [$block getNets] {
       }
     }
   }
-  incr rerouted $changed
+  if {$changed} {
+    lappend changed_nets $net
+  }
 }
-puts "ECO cells moved or added [dict size $moved], nets changed $rerouted"
+set rerouted [llength $changed_nets]
+puts "ECO cells added, moved or resized [dict size $moved], nets changed $rerouted"
 
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
 # ---------------------------------------------------------------- route
 
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+# Only the changed nets lose their wires. Every other wire stays as detailed
+# routing left it.
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 
-detailed_route \
-  -via_in_pin_bottom_layer M1 \
-  -via_in_pin_top_layer M1 \
-  -output_drc $build/eco_drc.rpt \
-  -droute_end_iter $::env(DROUTE_ITERATIONS) \
-  -or_seed 1 \
-  -verbose 1
+proc route_eco {build} {
+  detailed_route \
+    -via_in_pin_bottom_layer M1 \
+    -via_in_pin_top_layer M1 \
+    -output_drc $build/eco_drc.rpt \
+    -droute_end_iter $::env(DROUTE_ITERATIONS) \
+    -or_seed 1 \
+    -verbose 1
+}
+
+# Should the kept wires still leave a pin without access, every signal
+# wire is removed and the whole design routed again on its guides. The log
+# then shows the router's message and the fallback.
+set full_reroute 0
+if {[catch {route_eco $build} message]} {
+  puts "ECO incremental route failed: $message"
+  puts "ECO falls back to routing every signal net again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  route_eco $build
+  set full_reroute 1
+}
 
 if {![design_is_routed]} {
   error "eco.tcl: some nets are not routed"
@@ -148,5 +203,5 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical.rpt
 
 set figures_file $build/eco_figures.txt
-set extra_figures [list router_markers $markers nets_changed $rerouted]
+set extra_figures [list router_markers $markers nets_changed $rerouted full_reroute $full_reroute unloaded_removed $removed]
 source flow/figures.tcl

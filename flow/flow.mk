@@ -15,7 +15,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 ODB_PY   := openroad -python
 TIMING   := flow/timing.tcl $(FLOW_SDC) $(SIGNOFF_SDCS)
 
-.PHONY: synth floorplan chains place cts groute droute eco final gds views flow-ci check-floorplan check-floorplan-bad placement-image layout-image FORCE
+.PHONY: synth floorplan chains place cts cts-clocks groute droute eco final gds views flow-ci check-floorplan check-floorplan-bad placement-image layout-image FORCE
 
 synth:     $(B)/1_synth.v
 floorplan: $(B)/2_6_pins.odb
@@ -27,7 +27,6 @@ droute:    $(B)/5_2_droute.odb
 eco:       $(B)/5_3_eco.odb
 final:     $(B)/final.odb
 gds:       $(B)/final.gds
-views:     $(B)/views/$(DESIGN)_slow.lib $(B)/views/$(DESIGN)_fast.lib $(B)/final.gds
 
 $(B):
 	mkdir -p $@
@@ -47,9 +46,9 @@ PLATFORM_SETTINGS := PLATFORM_DIR VT_LIST TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LI
 TIMING_SETTINGS   := $(PLATFORM_SETTINGS) FLOW_SDC REPAIR_DONT_USE MIN_LAYER MAX_LAYER SET_RC_TCL
 
 $(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl flow/abc.script,$(PLATFORM_SETTINGS) DESIGN RTL_INCLUDES SEQ_LIB DONT_USE CLOCK_PS TIE_HI TIE_LO PASS_BUFFER))
-$(eval $(call stamp,floorplan,$(B)/1_synth.v flow/floorplan.py,$(PLATFORM_SETTINGS) UTILIZATION ASPECT CORE_MARGIN TRACKS_TCL))
+$(eval $(call stamp,floorplan,$(B)/1_synth.v flow/floorplan.py,$(PLATFORM_SETTINGS) CORE_WIDTH CORE_HEIGHT CORE_MARGIN TRACKS_TCL))
 $(eval $(call stamp,scan,$(B)/2_1_floorplan.odb flow/scan.py,))
-$(eval $(call stamp,macros,$(B)/2_2_scan.odb flow/macros.py,PIN_CHANNEL CHANNEL_DENSITY))
+$(eval $(call stamp,macros,$(B)/2_2_scan.odb flow/macros.py,INPUT_REGION PIN_CHANNEL CHANNEL_DENSITY))
 $(eval $(call stamp,tap,$(B)/2_3_macros.odb flow/tap.tcl,TAP_CELL TAP_DISTANCE MACRO_HALO))
 $(eval $(call stamp,pdn,$(B)/2_4_tap.odb flow/pdn.tcl,))
 $(eval $(call stamp,pins,$(B)/2_5_pdn.odb flow/pins.py,MACRO_HALO))
@@ -58,8 +57,8 @@ $(eval $(call stamp,chains,$(B)/3_1_global.odb flow/chains.py,SCAN_CLK_CHAINS SC
 $(eval $(call stamp,repair,$(B)/3_2_chains.odb flow/repair.tcl $(TIMING),$(TIMING_SETTINGS) TIE_HI_PIN TIE_LO_PIN SETUP_MARGIN))
 $(eval $(call stamp,place,$(B)/3_3_repair.odb flow/detail_place.tcl $(TIMING),$(TIMING_SETTINGS)))
 
-$(eval $(call stamp,cts,$(B)/3_4_place.odb flow/cts.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_DIAMETER SETUP_MARGIN HOLD_MARGIN))
-$(eval $(call stamp,groute,$(B)/4_1_cts.odb flow/global_route.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER GRT_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call stamp,cts,$(B)/3_4_place.odb flow/cts.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_DIAMETER SCAN_CLK_CHAINS SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call stamp,groute,$(B)/4_1_cts.odb flow/global_route.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER GRT_ADJUSTMENTS GROUTE_SETUP_MARGIN GROUTE_HOLD_MARGIN))
 $(eval $(call stamp,droute,$(B)/5_1_groute.odb flow/detail_route.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER DROUTE_ITERATIONS))
 $(eval $(call stamp,eco,$(B)/5_2_droute.odb flow/eco.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER DROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call stamp,final,$(B)/5_3_eco.odb flow/final.tcl,FILL_CELLS PHYSICAL_CELLS))
@@ -115,6 +114,19 @@ $(B)/4_1_cts.odb: $(B)/cts.inputs
 $(B)/5_1_groute.odb: $(B)/groute.inputs
 	$(call run,$(OPENROAD) flow/global_route.tcl,global_route)
 
+# The tree's targets before routing, on placement parasitics: every port
+# register within 40 ps of the port registers' mean arrival at each corner,
+# and no clock pin over 50 ps of slew at TT. Both leave margin under the
+# specification's 47 ps and 60 ps.
+cts-clocks: $(B)/4_1_cts.odb
+	@status=0; for corner in slow typical fast; do \
+	  limits="CLOCK_PORT_SKEW_LIMIT_PS=40"; \
+	  if [ $$corner = typical ]; then limits="$$limits CLOCK_SLEW_LIMIT_PS=50"; fi; \
+	  env CLOCK_DB=$(B)/4_1_cts.odb CLOCK_CORNER=$$corner $$limits \
+	    $(OPENROAD) scripts/clock_tree.tcl > $(B)/cts_clocks_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FIGURE|FAIL|SRAM|Port register|Clock slew)' $(B)/cts_clocks_$$corner.log; \
+	done; exit $$status
+
 # ---------------------------------------------------------------- detailed route and final
 
 $(B)/5_2_droute.odb: $(B)/droute.inputs
@@ -131,10 +143,31 @@ $(B)/final.gds: $(B)/gds.inputs
 
 # ---------------------------------------------------------------- hand-off views
 
-# The routed GDS, the abstract, the netlist and the parasitics come from the
-# final stage, and a timing model and constraints from one session a corner.
-$(B)/views/$(DESIGN)_%.lib: $(B)/final.odb flow/views.tcl
-	$(call run,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl,views_$*)
+# The GDS, the abstract and the netlist stay where the stream and the final
+# stage write them. Each timing model and each mode's constraints come from
+# a session of their own.
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift
+VIEW_FILES   := $(B)/final.gds $(B)/final.lef $(B)/final.v \
+                $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(DESIGN)_$(corner).lib $(B)/views/$(DESIGN)_$(corner).spef) \
+                $(foreach mode,$(VIEW_MODES),$(B)/views/$(DESIGN)_$(mode).sdc)
+
+views: $(VIEW_FILES)
+	@ls -lL $(VIEW_FILES)
+
+$(B)/final.lef $(B)/final.v $(B)/final.spef: $(B)/final.odb ;
+
+$(B)/views/$(DESIGN)_%.lib: $(B)/final.odb $(B)/final.spef flow/views.tcl $(SIGNOFF_SDCS)
+	$(call run,VIEW=$* $(OPENROAD) flow/views.tcl,views_$*)
+
+$(B)/views/$(DESIGN)_%.sdc: $(B)/final.odb $(B)/final.spef flow/views.tcl $(SIGNOFF_SDCS)
+	$(call run,VIEW=$* $(OPENROAD) flow/views.tcl,views_$*)
+
+# ASAP7 has a single extraction rule set, so the SS, TT and FF parasitics
+# are one and the same extraction. Each corner's SPEF is a link to it.
+$(B)/views/$(DESIGN)_%.spef: $(B)/final.spef
+	mkdir -p $(@D)
+	ln -sf ../final.spef $@
 
 # ---------------------------------------------------------------- checks
 

@@ -71,9 +71,13 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout input_pins} -digits 1 > $build/groute_before_setup.rpt
 
+# Hold is repaired here with the margin that extraction took from the
+# global-route estimate on the worst hold endpoints, so that detailed
+# routing ends with hold met or nearly met. Setup keeps a margin for what
+# routing and the ECO may take.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN)
 
 global_route -start_incremental
 detailed_placement

@@ -3,7 +3,8 @@
 # Insertion delay and skew of each clock at one corner
 # ----------------------------------------------------------------------------
 
-# Usage: CLOCK_DB=<odb> [CLOCK_SPEF=<spef>] CLOCK_CORNER=slow|fast
+# Usage: CLOCK_DB=<odb> [CLOCK_SPEF=<spef>] CLOCK_CORNER=slow|typical|fast
+#        [CLOCK_PORT_SKEW_LIMIT_PS=<ps>] [CLOCK_SLEW_LIMIT_PS=<ps>]
 #        openroad -exit -no_init scripts/clock_tree.tcl
 set database $::env(CLOCK_DB)
 set corner   $::env(CLOCK_CORNER)
@@ -24,7 +25,10 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
 } else {
+  # Before routing, clock wires are estimated on the layer that the tree was
+  # built for, as in the clock tree stage.
   source $::env(SET_RC_TCL)
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
   estimate_parasitics -placement
 }
 
@@ -55,6 +59,7 @@ set failed 0
 foreach clock {clk hclk} {
   set flops {}
   set macros {}
+  set macro_pins {}
   set at_ports {}
   set port_pins {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
@@ -67,6 +72,7 @@ foreach clock {clk hclk} {
     set inst [$pin instance]
     if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
       lappend macros $arrival
+      lappend macro_pins [list [get_full_name $inst] $arrival]
     } else {
       lappend flops $arrival
       if {[dict exists $port_registers [get_full_name $inst]]} {
@@ -101,19 +107,67 @@ foreach clock {clk hclk} {
   puts [format "FIGURE %s_%s_insertion_min_ps %8.1f" $clock $corner $lowest]
   puts [format "FIGURE %s_%s_insertion_max_ps %8.1f" $clock $corner $highest]
   puts [format "FIGURE %s_%s_skew_ps %8.1f" $clock $corner [expr {$highest - $lowest}]]
+
+  # Port registers are judged against their own mean arrival.
   if {[llength $at_ports]} {
-    set early [expr {$average - [tcl::mathfunc::min {*}$at_ports]}]
-    set late  [expr {[tcl::mathfunc::max {*}$at_ports] - $average}]
+    set port_mean [mean $at_ports]
+    set early [expr {$port_mean - [tcl::mathfunc::min {*}$at_ports]}]
+    set late  [expr {[tcl::mathfunc::max {*}$at_ports] - $port_mean}]
+    set port_skew [expr {max($early, $late)}]
     puts [format "FIGURE %s_%s_port_registers %8d" $clock $corner [llength $at_ports]]
-    puts [format "FIGURE %s_%s_port_skew_ps %8.1f" $clock $corner [expr {max($early, $late)}]]
+    puts [format "FIGURE %s_%s_port_mean_ps %8.1f" $clock $corner $port_mean]
+    puts [format "FIGURE %s_%s_port_skew_ps %8.1f" $clock $corner $port_skew]
     set sorted [lsort -real -index 0 $port_pins]
     foreach entry [concat [lrange $sorted 0 2] [lrange $sorted end-2 end]] {
-      puts [format "Port register %-60s %8.1f ps from the mean" [lindex $entry 1] [expr {[lindex $entry 0] - $average}]]
+      puts [format "Port register %-60s %8.1f ps from the port mean" [lindex $entry 1] [expr {[lindex $entry 0] - $port_mean}]]
+    }
+    if {[info exists ::env(CLOCK_PORT_SKEW_LIMIT_PS)] && $port_skew > $::env(CLOCK_PORT_SKEW_LIMIT_PS)} {
+      set over 0
+      foreach entry $port_pins {
+        if {abs([lindex $entry 0] - $port_mean) > $::env(CLOCK_PORT_SKEW_LIMIT_PS)} {
+          puts [format "Port register over %-55s %8.1f ps from the port mean" [lindex $entry 1] [expr {[lindex $entry 0] - $port_mean}]]
+          incr over
+        }
+      }
+      puts [format "FAIL %s port skew %.1f ps over %s ps on %d registers" $clock $port_skew $::env(CLOCK_PORT_SKEW_LIMIT_PS) $over]
+      incr failed
     }
   }
   if {[llength $macros]} {
     puts [format "FIGURE %s_%s_macro_insertion_min_ps %8.1f" $clock $corner [tcl::mathfunc::min {*}$macros]]
     puts [format "FIGURE %s_%s_macro_insertion_max_ps %8.1f" $clock $corner [tcl::mathfunc::max {*}$macros]]
+    foreach entry [lsort -index 0 $macro_pins] {
+      puts [format "SRAM %-50s %8.1f ps, %+7.1f ps from the register mean" [lindex $entry 0] [lindex $entry 1] [expr {[lindex $entry 1] - $average}]]
+    }
+  }
+
+  # Clock-pin slew, the worst pins listed
+  set slews {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || ![string is double $slew]} {
+      puts "FAIL $clock [get_full_name $pin] has no slew"
+      incr failed
+      continue
+    }
+    lappend slews [list $slew [get_full_name $pin]]
+  }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  puts [format "FIGURE %s_%s_clock_slew_max_ps %8.1f" $clock $corner [lindex $slews 0 0]]
+  foreach entry [lrange $slews 0 2] {
+    puts [format "Clock slew %-60s %8.1f ps" [lindex $entry 1] [lindex $entry 0]]
+  }
+  if {[info exists ::env(CLOCK_SLEW_LIMIT_PS)]} {
+    set over 0
+    foreach entry $slews {
+      if {[lindex $entry 0] > $::env(CLOCK_SLEW_LIMIT_PS)} {
+        incr over
+      }
+    }
+    if {$over} {
+      puts [format "FAIL %s clock slew %.1f ps over %s ps on %d pins" $clock [lindex $slews 0 0] $::env(CLOCK_SLEW_LIMIT_PS) $over]
+      incr failed
+    }
   }
 }
 
