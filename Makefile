@@ -10,7 +10,7 @@ SIGNOFF    ?= signoff
 
 .PHONY: all ci test vectors check-vectors function early check-floorplan four-state four-state-bad signoff \
         own-checks clock-tree clock-tree-bad scan-shift scan-shift-bad ir-map ir-map-bad \
-        latency latency-bad idle-power idle-power-bad
+        latency latency-bad idle-power idle-power-bad bus-plan bus-plan-bad port-paths views-check views-check-bad
 
 all: place
 
@@ -47,7 +47,7 @@ four-state-bad:
 
 # Insertion delay and skew of the routed tree, one session a corner.
 clock-tree: $(BUILD_DIR)/final.odb
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  CLOCK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF=$(BUILD_DIR)/final.spef CLOCK_CORNER=$$corner \
 	    $(OPENROAD) scripts/clock_tree.tcl > $(BUILD_DIR)/clock_tree_$$corner.log 2>&1 || exit 1; \
 	  grep -E '^(FIGURE|CLOCK)' $(BUILD_DIR)/clock_tree_$$corner.log; \
@@ -89,8 +89,12 @@ latency-bad:
 	  --log build/measure/latency_delayed.log > build/measure/latency_bad.log 2>&1
 	grep -q '^ERROR sample to RB sum .* above the bound' build/measure/latency_bad.log
 
+# The final netlist is analysed with its extracted parasitics, and the slow
+# corner's figure is given beside the typical one.
+IDLE_POWER_SPEF = $(if $(filter $(BUILD_DIR)/final.v,$(MEASURE_NETLIST)),--spef $(BUILD_DIR)/final.spef)
+
 idle-power:
-	python3 scripts/idle_power.py $(MEASURE_NETLIST)
+	python3 scripts/idle_power.py $(MEASURE_NETLIST) $(IDLE_POWER_SPEF) --corner SS
 
 # Clock gates held open in the disarmed window must break the 15% bound.
 idle-power-bad:
@@ -98,6 +102,48 @@ idle-power-bad:
 	! python3 scripts/idle_power.py $(BUILD_DIR)/1_synth.v --out build/measure/power_bad \
 	  --idle-plusargs tests/cases/idle_power_test_enable.plusargs > build/measure/idle_power_bad.log 2>&1
 	grep -q '^ERROR idle power is .* of full load' build/measure/idle_power_bad.log
+
+# ---------------------------------------------------------------- hand-off view checks
+
+# The views against the final database: the abstract's pins and
+# obstructions, each corner's Liberty pins, arcs and figures, the netlist's
+# links and each mode's constraints.
+views-check: views
+	$(ODB_PY) scripts/check_views.py $(BUILD_DIR) > $(BUILD_DIR)/views_check.log 2>&1; \
+	  status=$$?; grep '^VIEWS' $(BUILD_DIR)/views_check.log; exit $$status
+
+# An abstract with one pin moved and an SS model with one pin dropped must
+# fail the check, each with its own message.
+views-check-bad: views
+	python3 tests/cases/break_view.py $(BUILD_DIR) $(BUILD_DIR)/views_bad > $(BUILD_DIR)/views_bad.log 2>&1
+	$(ODB_PY) scripts/check_views.py $(BUILD_DIR) --lef $(BUILD_DIR)/views_bad/final.lef --views $(BUILD_DIR)/views_bad/views \
+	  --corners SS --work $(BUILD_DIR)/views_bad/check > $(BUILD_DIR)/views_check_bad.log 2>&1; test $$? -eq 1
+	grep '^VIEWS FAIL lef_pin_positions .*obs_tvalid' $(BUILD_DIR)/views_check_bad.log
+	grep '^VIEWS FAIL lib_SS_pins .*obs_tlast absent in the Liberty' $(BUILD_DIR)/views_check_bad.log
+
+# ---------------------------------------------------------------- bus plan and port paths
+
+# Stations, layers and repeaters of the long buses in the routed database,
+# with the latency figures of the same build's netlist.
+bus-plan: $(BUILD_DIR)/final.odb
+	mkdir -p build/measure
+	python3 scripts/latency.py $(BUILD_DIR)/final.v > build/measure/latency_bus_plan.log 2>&1 \
+	  || { cat build/measure/latency_bus_plan.log; exit 1; }
+	$(ODB_PY) scripts/bus_plan.py $(BUILD_DIR)/final.odb build/bus_plan.rst --run "$(BUILD_DIR)" \
+	  --latency build/measure/latency_bus_plan.log > build/bus_plan.log 2>&1 || { cat build/bus_plan.log; exit 1; }
+	grep -E '^(HOP|LATENCY|BUS-PLAN)' build/bus_plan.log
+
+# The placed database has no routing, so the script must fail on it.
+bus-plan-bad: $(BUILD_DIR)/3_4_place.odb
+	mkdir -p build
+	! $(ODB_PY) scripts/bus_plan.py $(BUILD_DIR)/3_4_place.odb build/bus_plan_bad.rst > build/bus_plan_bad.log 2>&1
+	grep -q '^BUS-PLAN FAIL .* has no routed wire' build/bus_plan_bad.log
+
+# Worst slow-corner path of each port group on the final database
+port-paths: $(BUILD_DIR)/final.odb
+	PORT_DB=$(BUILD_DIR)/final.odb PORT_SPEF=$(BUILD_DIR)/final.spef \
+	  $(OPENROAD) scripts/port_paths.tcl > $(BUILD_DIR)/port_paths.log 2>&1 || { cat $(BUILD_DIR)/port_paths.log; exit 1; }
+	grep -vE '^\[(WARNING|INFO)' $(BUILD_DIR)/port_paths.log | sed -n '/^group/,$$p'
 
 # ---------------------------------------------------------------- IR drop map
 
@@ -128,7 +174,7 @@ signoff: views
 	  $(MAKE) -k own-checks && exit $$status
 
 own-checks: four-state four-state-bad scan-shift scan-shift-bad clock-tree clock-tree-bad \
-            latency latency-bad idle-power idle-power-bad ir-map ir-map-bad check-floorplan check-floorplan-bad
+            latency latency-bad idle-power idle-power-bad bus-plan bus-plan-bad port-paths views-check views-check-bad ir-map ir-map-bad check-floorplan check-floorplan-bad
 
 # ---------------------------------------------------------------- continuous integration
 
