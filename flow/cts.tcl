@@ -659,6 +659,104 @@ for {set index 0} {$index < $::env(SCAN_CLK_CHAINS)} {incr index} {
   }
 }
 puts "Scan chain ends moved: $swapped"
+
+# The reset synchronizers of clk take their reset from a port and sit on
+# free-running leaves in the east, which arrive late. A synchronizer that
+# arrives more than 25 ps after the stream port registers' mean gets a leaf
+# buffer of its own, of the trunk cell, fed from its leaf's parent net and
+# placed halfway between that net's driver and the synchronizer, so that it
+# no longer waits for the net's wire to the leaf.
+set reset_nets {}
+foreach port {rst_n hresetn} {
+  set pending [list [[$block findBTerm $port] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $pending]} {incr depth} {
+    set following {}
+    foreach net $pending {
+      dict set reset_nets [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [$inst findITerm CLK] eq "NULL" && ![[$inst getMaster] isBlock]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend following [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set pending $following
+  }
+}
+# Both stages of a synchronizer are judged first and then moved together,
+# so that the hop between them keeps its clock.
+set late_resets {}
+foreach inst [$block getInsts] {
+  set reset [$inst findITerm RESETN]
+  if {$reset eq "NULL"} {
+    set reset [$inst findITerm SETN]
+  }
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL" || ![dict exists $reset_nets [[$reset getNet] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[[branch_root $clock_net] getName] ne [[[$block findBTerm clk] getNet] getName]} {
+    continue
+  }
+  set late [expr {[clock_arrival $inst] - $port_mean}]
+  if {$late > 25} {
+    lappend late_resets [list $inst $late]
+  }
+}
+set earlier 0
+set groups {}
+foreach entry $late_resets {
+  lassign $entry inst late
+  dict lappend groups [regsub {\.[^.]*$} [$inst getName] ""] $entry
+}
+set reset_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set group_index 0
+dict for {group entries} $groups {
+  set clock_pin [[lindex $entries 0 0] findITerm CLK]
+  set driver ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set parent [[$driver findITerm A] getNet]
+  set source ""
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [$iterm getInst]
+    }
+  }
+  if {$source eq ""} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $reset_master clkbuf_reset_$group_index]
+  set reset_net [odb::dbNet_create $block clknet_reset_$group_index]
+  $reset_net setSigType CLOCK
+  lassign [$source getLocation] source_x source_y
+  lassign [[lindex $entries 0 0] getLocation] x y
+  $buffer setLocation [expr {($source_x + $x) / 2}] [expr {($source_y + $y) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $reset_net
+  foreach entry $entries {
+    lassign $entry inst late
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $reset_net
+    puts [format "Reset synchronizer %s, %.1f ps after the mean, on a leaf fed from %s" [$inst getName] $late [$parent getName]]
+    incr earlier
+  }
+  incr group_index
+}
+detailed_placement
+puts "Reset synchronizer registers on leaves of their own: $earlier"
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- repair
