@@ -6,6 +6,7 @@
 # Usage: PORT_DB=<odb> [PORT_SPEF=<spef>] openroad -exit -no_init scripts/port_paths.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 suppress_message STA 1111
+suppress_message STA 1010
 
 foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
