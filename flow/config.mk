@@ -120,6 +120,10 @@ export GROUTE_HOLD_MARGIN := 20
 # sign-off in the first full pass.
 export GROUTE_SETUP_MARGIN := 20
 
+# The second ECO round repairs hold at FF alone, on sign-off's view of the
+# port budgets, with a small margin.
+export FAST_HOLD_MARGIN := 3
+
 # ---------------------------------------------------------------- detailed route
 
 export DROUTE_ITERATIONS := 64

@@ -3,20 +3,45 @@
 # Timing repair on the routed database and reroute of the changed nets
 # ----------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-set stage_input 5_2_droute.odb
-source flow/timing.tcl
+# ---------------------------------------------------------------- rounds
+
+# The first round repairs setup at SS and hold at FF with the flow's
+# constraints. The second round repairs hold at FF alone with the functional
+# constraints, the parasitics read before them as sign-off reads them, so
+# that the port budgets count from the same reference register as sign-off's
+# at FF. With both corners loaded the flow chose a register 15 ps later than
+# sign-off's, and a scan input missed hold by 1.8 ps at sign-off.
 set build $::env(BUILD_DIR)
+set round $::env(ECO_ROUND)
+set ::clock_tree_built 1
+if {$round eq "repair"} {
+  set stage_input 5_2_droute.odb
+  set stage_output 5_3_eco
+  source flow/timing.tcl
+  read_spef -corner slow $build/5_2_droute.spef
+  read_spef -corner fast $build/5_2_droute.spef
+} elseif {$round eq "hold"} {
+  set stage_output 5_4_hold
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  suppress_message STA 1111
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+  read_db $build/5_3_eco.odb
+  read_spef $build/5_3_eco.spef
+  read_sdc [lindex $::env(SIGNOFF_SDCS) 0]
+  source $::env(SET_RC_TCL)
+  set_dont_use $::env(REPAIR_DONT_USE)
+} else {
+  error "eco.tcl: ECO_ROUND is $round, not repair or hold"
+}
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-read_spef -corner slow $build/5_2_droute.spef
-read_spef -corner fast $build/5_2_droute.spef
-
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout input_pins} -digits 1 > $build/eco_before_setup.rpt
+  -fields {slew cap fanout input_pins} -digits 1 > $build/${stage_output}_before_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout input_pins} -digits 1 > $build/eco_before_hold.rpt
+  -fields {slew cap fanout input_pins} -digits 1 > $build/${stage_output}_before_hold.rpt
 
 # ---------------------------------------------------------------- state before the edits
 
@@ -77,9 +102,13 @@ global_route -start_incremental
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$round eq "repair"} {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+} else {
+  repair_timing -hold -hold_margin $::env(FAST_HOLD_MARGIN)
+}
 
 # ---------------------------------------------------------------- legalization
 
@@ -137,7 +166,7 @@ foreach net [$block getNets] {
 set rerouted [llength $changed_nets]
 puts "ECO cells added, moved or resized [dict size $moved], nets changed $rerouted"
 
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/${stage_output}_congestion.rpt
 
 # ---------------------------------------------------------------- route
 
@@ -153,7 +182,7 @@ proc route_eco {build} {
   detailed_route \
     -via_in_pin_bottom_layer M1 \
     -via_in_pin_top_layer M1 \
-    -output_drc $build/eco_drc.rpt \
+    -output_drc $build/${::stage_output}_drc.rpt \
     -droute_end_iter $::env(DROUTE_ITERATIONS) \
     -or_seed 1 \
     -verbose 1
@@ -180,28 +209,32 @@ if {![design_is_routed]} {
 }
 
 set markers 0
-if {[file exists $build/eco_drc.rpt]} {
-  set report [open $build/eco_drc.rpt]
+if {[file exists $build/${stage_output}_drc.rpt]} {
+  set report [open $build/${stage_output}_drc.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
 }
 
-write_db $build/5_3_eco.odb
+write_db $build/$stage_output.odb
 
 # ---------------------------------------------------------------- timing
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-read_spef -corner slow $build/5_3_eco.spef
-read_spef -corner fast $build/5_3_eco.spef
+write_spef $build/$stage_output.spef
+if {$round eq "repair"} {
+  read_spef -corner slow $build/$stage_output.spef
+  read_spef -corner fast $build/$stage_output.spef
+} else {
+  read_spef $build/$stage_output.spef
+}
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout input_pins} -digits 1 > $build/eco_setup.rpt
+  -fields {slew cap fanout input_pins} -digits 1 > $build/${stage_output}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout input_pins} -digits 1 > $build/eco_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical.rpt
+  -fields {slew cap fanout input_pins} -digits 1 > $build/${stage_output}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${stage_output}_electrical.rpt
 
-set figures_file $build/eco_figures.txt
+set figures_file $build/${stage_output}_figures.txt
 set extra_figures [list router_markers $markers nets_changed $rerouted full_reroute $full_reroute unloaded_removed $removed]
 source flow/figures.tcl

@@ -15,7 +15,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 ODB_PY   := openroad -python
 TIMING   := flow/timing.tcl $(FLOW_SDC) $(SIGNOFF_SDCS)
 
-.PHONY: synth floorplan chains place cts cts-clocks groute droute eco final gds views flow-ci check-floorplan check-floorplan-bad placement-image layout-image FORCE
+.PHONY: synth floorplan chains place cts cts-clocks groute droute eco hold final gds views flow-ci check-floorplan check-floorplan-bad placement-image layout-image FORCE
 
 synth:     $(B)/1_synth.v
 floorplan: $(B)/2_6_pins.odb
@@ -25,6 +25,7 @@ cts:       $(B)/4_1_cts.odb
 groute:    $(B)/5_1_groute.odb
 droute:    $(B)/5_2_droute.odb
 eco:       $(B)/5_3_eco.odb
+hold:      $(B)/5_4_hold.odb
 final:     $(B)/final.odb
 gds:       $(B)/final.gds
 
@@ -61,7 +62,8 @@ $(eval $(call stamp,cts,$(B)/3_4_place.odb flow/cts.tcl flow/figures.tcl $(TIMIN
 $(eval $(call stamp,groute,$(B)/4_1_cts.odb flow/global_route.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER GRT_ADJUSTMENTS GROUTE_SETUP_MARGIN GROUTE_HOLD_MARGIN))
 $(eval $(call stamp,droute,$(B)/5_1_groute.odb flow/detail_route.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER DROUTE_ITERATIONS))
 $(eval $(call stamp,eco,$(B)/5_2_droute.odb flow/eco.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER DROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN))
-$(eval $(call stamp,final,$(B)/5_3_eco.odb flow/final.tcl,FILL_CELLS PHYSICAL_CELLS))
+$(eval $(call stamp,hold,$(B)/5_3_eco.odb flow/eco.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER DROUTE_ITERATIONS FAST_HOLD_MARGIN))
+$(eval $(call stamp,final,$(B)/5_4_hold.odb flow/final.tcl,FILL_CELLS PHYSICAL_CELLS))
 $(eval $(call stamp,gds,$(B)/final.odb flow/stream.py,TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS GDS_EMPTY_ALLOWED))
 
 # A failed stage shows the end of its log.
@@ -133,7 +135,10 @@ $(B)/5_2_droute.odb: $(B)/droute.inputs
 	$(call run,$(OPENROAD) flow/detail_route.tcl,detail_route)
 
 $(B)/5_3_eco.odb: $(B)/eco.inputs
-	$(call run,$(OPENROAD) flow/eco.tcl,eco)
+	$(call run,ECO_ROUND=repair $(OPENROAD) flow/eco.tcl,eco)
+
+$(B)/5_4_hold.odb: $(B)/hold.inputs
+	$(call run,ECO_ROUND=hold $(OPENROAD) flow/eco.tcl,hold)
 
 $(B)/final.odb: $(B)/final.inputs
 	$(call run,$(OPENROAD) flow/final.tcl,final)
