@@ -245,10 +245,11 @@ def routed(net):
             raise BusError(f"net {plain(net.getName())}: wire opcode {opcode} not decoded")
 
     # The decoded path must agree with the length that OpenDB gives from the
-    # wire's shapes, or a path was read wrongly.
+    # wire's shapes, or a path was read wrongly. OpenDB counts the end
+    # extensions of a path too, so a short net may differ by a few of them.
     decoded = sum(layers.values())
     stored = wire.getLength()
-    if abs(decoded - stored) > max(DECODE_TOLERANCE * stored, 0.1 * dbu):
+    if abs(decoded - stored) > max(DECODE_TOLERANCE * stored, 0.25 * dbu):
         raise BusError(f"net {plain(net.getName())}: decoded {decoded / dbu:.2f} um of wire, OpenDB gives {stored / dbu:.2f} um")
     wire_cache[net] = layers
     return layers
