@@ -174,7 +174,8 @@ signoff: views
 	  $(MAKE) -k own-checks && exit $$status
 
 own-checks: four-state four-state-bad scan-shift scan-shift-bad clock-tree clock-tree-bad \
-            latency latency-bad idle-power idle-power-bad bus-plan bus-plan-bad port-paths views-check views-check-bad ir-map ir-map-bad check-floorplan check-floorplan-bad
+            latency latency-bad idle-power idle-power-bad bus-plan bus-plan-bad port-paths views-check views-check-bad ir-map ir-map-bad check-floorplan check-floorplan-bad \
+            cts-clocks
 
 # ---------------------------------------------------------------- continuous integration
 
