@@ -125,11 +125,13 @@ views-check-bad: views
 
 # Stations, layers and repeaters of the long buses in the routed database,
 # with the latency figures of the same build's netlist.
+BUS_PLAN_RUN ?= this build
+
 bus-plan: $(BUILD_DIR)/final.odb
 	mkdir -p build/measure
 	python3 scripts/latency.py $(BUILD_DIR)/final.v > build/measure/latency_bus_plan.log 2>&1 \
 	  || { cat build/measure/latency_bus_plan.log; exit 1; }
-	$(ODB_PY) scripts/bus_plan.py $(BUILD_DIR)/final.odb build/bus_plan.rst --run "$(BUILD_DIR)" \
+	$(ODB_PY) scripts/bus_plan.py $(BUILD_DIR)/final.odb build/bus_plan.rst --run "$(BUS_PLAN_RUN)" \
 	  --latency build/measure/latency_bus_plan.log > build/bus_plan.log 2>&1 || { cat build/bus_plan.log; exit 1; }
 	grep -E '^(HOP|LATENCY|BUS-PLAN)' build/bus_plan.log
 

@@ -18,7 +18,9 @@ R19). Each of these faults was shown with a failing case, and the plan and
 the Mottramite-EVM specification were fixed before the RTL was written. The
 testbench later found one fault in the RTL (R20), and the first clock tree
 one in the clock structure (R21). The last column names the
-testbench run (by its plusargs) or the flow run that covers the fault.
+testbench run (by its plusargs) or the flow run that covers the fault. Each
+testbench run named there passed on the final RTL (``53bc042``) in the
+sign-off run of run 23, on the RTL and on both netlists.
 
 2 Findings
 ==========
@@ -103,7 +105,7 @@ the covering test or run.
      - Serious
      - The strap pitch over the macro rows is set for that band, and the IR
        report gives the worst macro.
-     - Sign-off ``ir`` in the first full run
+     - Sign-off ``ir`` of run 23
    * - R10
      - A 1-RB DMRS symbol followed by a data symbol needed its gains 13
        cycles after the sums were complete, while the shared divider needs
@@ -138,14 +140,14 @@ the covering test or run.
        station is in reserve.
      - Minor
      - Stated in the pipeline table. The chosen lane count is 4.
-     - Latency measurement in netlist simulation
+     - Latency measurement in netlist simulation of run 23's final netlist
    * - R15
      - The middle of the south edge fell on lane 2's south macro, and the
        back end's south edge is mostly sum macros.
      - Minor
      - ``clk`` enters at the centre of lane 2's south pin channel, and the
        AHB pins run on vertical layers over the sum macros.
-     - Floorplan check in CI and the first placement
+     - Floorplan check in CI, and run 23
    * - R16
      - A loaded idle set with a swap pending was overwritten by a new load
        before the next DMRS symbol, so a mixture of two sets became active.
@@ -194,4 +196,31 @@ the covering test or run.
      - Minor
      - Every clock gate takes ``clk`` itself, and a station gate combines
        the lane enable with its own enable.
-     - Runs 9 and 13 of the run table
+     - Runs 9 and 13 of the run table, and sign-off ``slack`` (gating
+       checks) of run 23
+   * - R22
+     - ``wgt_tvalid`` enabled all 128 beat registers of the weight loader
+       from the port, and the observation flags decided the weight address
+       in their arrival cycle, so a 518 ps or 376 ps input budget carried a
+       fan-out or a wire of up to 242 um, and setup missed by 33.3 ps at SS.
+       Found by sign-off in run 13.
+     - Serious
+     - The observation and reference streams pass a two-entry register
+       slice at their pins, and the weight loader registers each taken beat
+       before it is used. The slice costs the observation path one cycle
+       (13 of 14). A slice on the weight stream would take two beats after
+       a swap stops the stream, which the interface forbids.
+     - ``test=weights``, ``test=gaps``, ``test=workload``; latency
+       measurement; port paths of run 23
+   * - R23
+     - The SRAM clock pins hung on free-running register leaves up to
+       172 um away, so those leaves had 117 ps of clock slew at TT and their
+       port registers arrived 84 ps late, and an SRAM was clocked 150 ps
+       after its write registers at FF, which left 158 hold misses after
+       detailed routing. Found by the flow in runs 12 and 13.
+     - Serious
+     - Each column's SRAMs of one clock share a column buffer fed from a
+       trunk net of that clock, and the tree's leaves are bounded after the
+       tree builder.
+     - Clock figures before routing (``make cts-clocks``) and sign-off
+       ``clocks`` of run 23

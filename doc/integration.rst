@@ -11,11 +11,29 @@ Mottramite-EVM integration notes
 =======================
 
 The radio unit carries two copies of ``mottramite_evm``, one per carrier.
-Each copy is a flat hard block with its own clocks and resets. The block
-abuts the observation FFT on its west edge, and receives the reference and
-weight streams from the beamformer on its east edge. AHB-Lite, the interrupt,
-the clocks, the resets and the scan ports enter on the south edge. The
-outline is 347.058 x 140.400 um of core, and it is frozen at RTL freeze.
+Each copy is a flat hard block with its own clocks and resets. The die is
+351.378 x 144.720 um (50,851.4 um2) with a core of 347.058 x 140.400 um,
+frozen at RTL freeze. The block abuts the observation FFT on its west edge
+and receives the reference and weight streams from the beamformer on its
+east edge. The pins of each interface stand on the sides and layers of the
+following table.
+
+=======================================  =======  ==============  ========================================
+Ports                                    Side     Layers          Position
+=======================================  =======  ==============  ========================================
+``obs_*``                                West     M4              Central channel between the macro rows
+``wgt_*``                                East     M4, M6          South part of the central channel
+``ref_*``                                East     M4, M6          North part of the central channel
+``clk``, ``rst_n``                       South    M5              Centre of lane 2's south pin channel
+``hclk``, ``hresetn``, ``ahb_*``,        South    M5, M7          Under the back-end columns, on tracks
+``irq``                                                           between the supply straps
+``scan_en``, ``scan_in``, ``scan_out``   South    M5              The rest of the south edge, each chain's
+                                                                  input and output side by side
+=======================================  =======  ==============  ========================================
+
+Signals of the block use M1 to M7, and its abstract obstructs M1 to M9 over
+the whole die, so the unit routes nothing across it. M8 and M9 carry the
+block's supply mesh.
 
 2 Clocks and resets
 ===================
@@ -61,17 +79,23 @@ chains: chains 0 to 7 on ``clk`` and chain 8 on ``hclk``, both clocks at
 ``scan_in[i]`` to ``scan_out[i]``, and its pins stand side by side on the
 south edge. The scan flip-flops have an inverting output, so a chain of odd
 length returns its pattern inverted. The chains of the current layout hold
-665 or 664 flip-flops on ``clk`` and 220 on ``hclk``, 5,535 in all, and
-their order and lengths follow from the placement, so the test program takes
-them from the delivered netlist.
+707 or 706 flip-flops on ``clk`` and 220 on ``hclk``, 5,869 in all (run 23),
+and their order and lengths follow from the placement and the clock tree
+stage, which moves a chain's first or last flip-flop to one near the mean
+clock arrival, so the test program takes them from the delivered netlist.
 
 5 Power
 =======
 
-The block's supplies are fed over its M9 pins. The static IR-drop limit of 3%
-is the block's own share. The unit's grid above the block must add its own
-drop within the unit's budget, since the drops of the levels add. The analysis
-assumes 5 mW for each of the 24 macros.
+The block's supplies VDD and VSS are fed over its M9 mesh, which the unit
+joins from above. The static IR-drop limit of 3% of the supply on each rail
+is the block's own share: the unit's grid above the block must keep its own
+drop within the rest of the unit's budget, since the drops of the levels
+add. The block's analysis assumes 5 mW for each of the 24 macros and the
+standard-cell power of the sign-off run, 186.7 mW in all at TT on the
+workload. It found 1.29% (9.06 mV) on VDD and 1.27% (8.87 mV) on VSS in run
+23, with the worst drops at weight banks of lanes 2 and 1, fed over the block's
+16 M9 pin shapes of each rail. The map is ``runs/ir_drop.png``.
 
 6 Software
 ==========
@@ -94,22 +118,39 @@ the next DMRS symbol.
 ================
 
 ``make views`` writes the views of the routed block into
-``build/mottramite_evm``. They are listed in the following table.
+``build/mottramite_evm``, each timing model and each mode's constraints in
+an OpenROAD session of its own, since with several corners loaded a model
+takes the slow corner's delays. The following table lists them.
 
-==============================================  ==========================================
-File                                            Content
-==============================================  ==========================================
-``final.gds``                                   Layout, streamed with the platform's layer
-                                                map; the SRAMs are black boxes
-``final.lef``                                   Abstract with pins and obstructions
-``final.v``                                     Netlist without filler and tap cells
-``final.spef``                                  Parasitics extracted with the platform's
-                                                rules
-``views/mottramite_evm_slow.lib``, ``_fast``    Timing model of the functional mode at SS
-                                                and FF, one session a corner
-``views/mottramite_evm_slow.sdc``, ``_fast``    Constraints of the functional mode as read
-                                                for each model
-==============================================  ==========================================
+=============================================  ===============================================
+File                                           Content
+=============================================  ===============================================
+``final.gds``                                  Layout, streamed with the platform's layer map;
+                                               the SRAMs are abstract cells
+``final.lef``                                  Abstract with pins and obstructions over the die
+``final.v``                                    Netlist without filler and tap cells
+``views/mottramite_evm_SS.spef``, ``_TT``,     Parasitics of the final layout. ASAP7 has one
+``_FF``                                        extraction rule set, so the three are one file
+``views/mottramite_evm_SS.lib``, ``_TT``,      Timing model of the functional mode at SS
+``_FF``                                        (0.63 V, 100 C), TT and FF
+``views/mottramite_evm_func.sdc``,             Constraints of the functional and scan shift
+``_shift``                                     modes as read against the final netlist
+=============================================  ===============================================
 
 The timing models were written with no driving cell at the inputs, so the
-unit's own drivers apply. The layout is not yet signed off.
+unit's own drivers apply. They carry no on-chip variation: the block is
+signed off with 5% OCV on every cell and net, which adds up to 37 ps to an
+input's setup and 39 ps to an output's clock-to-output at SS on the paths of
+the functional constraints (the check of the views in ``make views-check``
+prints the figure of each corner). The unit adds that margin, or its own OCV,
+at the block's pins.
+
+8 Figures that rest on the SRAM model
+=====================================
+
+The ``fakeram_256x64`` macros have a typical-only Liberty view, and the same
+view is read at every corner with twice the OCV derate (10%). Every slack
+that starts or ends at a macro, the macros' share of the block's timing
+models, the macro power in the IR analysis (5 mW each, as the specification
+assumes) and every figure of the idle power that counts macros are
+therefore estimates. The standard-cell idle power ratio leaves the macros out.

@@ -88,9 +88,11 @@ of a symbol, or a last beat on another antenna than 15 or on a subcarrier that
 does not close an RB. A framing error is handled as an alignment error
 (section 7).
 
-The input has a skid register at the port, and ``obs_tready`` is that
-register's empty flag, so it falls one cycle after a beat starts to wait. A
-beat waits in the input in the following cases:
+Each beat passes a two-entry register slice at the port, and ``obs_tready``
+is the slice's own ready register. While ``obs_tvalid`` stays high,
+``obs_tready`` falls two cycles after a beat starts to wait in the input, and
+the two beats taken in between wait in the slice. No beat is lost or
+repeated. A beat waits in the input in the following cases:
 
 * it is antenna 15 of subcarrier k and reference beat k is not yet in the
   reference buffer;
@@ -122,9 +124,11 @@ The reference leads the observation. Reference beat k must arrive no later
 than observation beat 16k+15 (antenna 15 of subcarrier k), or the observation
 stream stalls until it does. The nominal lead is 64 ``clk`` cycles (four
 subcarriers) ahead of antenna 0 of the same subcarrier. The reference buffer
-holds 8 beats. At the nominal lead at most 6 beats are held, so the stream
-may run up to two subcarriers further ahead. Beyond that the buffer is full
-and ``ref_tready`` is low until a beat is used: no beat is lost.
+holds 8 beats, and a two-entry register slice at the port holds two more.
+At the nominal lead at most 6 beats are held in the buffer, so the stream
+may run up to four subcarriers further ahead. Beyond that the buffer and the
+slice are full and ``ref_tready`` is low until a beat is used: no beat is
+lost.
 
 While the block is disarmed, reference beats are accepted and discarded.
 ``ref_tready`` is low while the core is in reset.

@@ -248,25 +248,28 @@ clock edge at which it transfers at the port (edge 0), at four lanes.
 ======  ==============================================  ==================
 Edge    Stage                                           Place
 ======  ==============================================  ==================
--1      Weight address register loads the next address  West
-0       Input register; memories capture that address   West; lane columns
-1       Sample station; read-data station               Channel; pin channels
-2       Lane operands (sample, weight)                  Lane
-3       Partial products in carry-save form             Lane
-4       Accumulator, single cycle                       Lane
-5       Symbol hand-off (ys of four layers, reference)  Back end
-6+L     Equalizer stage 1, layer L                      Back end
-7+L     Equalizer stage 2: product, error               Back end
-8+L     Energy squares; estimator sums on DMRS          Back end
-9+L     RB sum registers; sum word read                 Back end
-10+L    Updated sum word                                Back end
-11+L    Sum word written to the grid                    Back end
+0       Port register slice                             West edge
+0       Weight address register loads the next address  West
+1       Input register; memories capture that address   West; lane columns
+2       Sample station; read-data station               Channel; pin channels
+3       Lane operands (sample, weight)                  Lane
+4       Partial products in carry-save form             Lane
+5       Accumulator, single cycle                       Lane
+6       Symbol hand-off (ys of four layers, reference)  Back end
+7+L     Equalizer stage 1, layer L                      Back end
+8+L     Equalizer stage 2: product, error               Back end
+9+L     Energy squares; estimator sums on DMRS          Back end
+10+L    RB sum registers; sum word read                 Back end
+11+L    Updated sum word                                Back end
+12+L    Sum word written to the grid                    Back end
 ======  ==============================================  ==================
 
-Layer 3 reaches its RB sum register at edge 12, two cycles inside the bound
-of 14, and its grid word is written at edge 14.
-Weight address to lane operand is 3 cycles, one inside the bound of 4. A
-station added for a long bus must be entered here and in the bus plan.
+Layer 3 reaches its RB sum register at edge 13, one cycle inside the bound
+of 14, and its grid word is written at edge 15. The port register slice
+costs the cycle, and it keeps the input logic out of the cycle that the
+port budget leaves (section 10). Weight address to
+lane operand is 3 cycles, one inside the bound of 4. A station added for a
+long bus must be entered here and in the bus plan.
 
 The pipeline after the lane operands never stalls. The input stalls instead,
 in the cases that the interface document, section 3, lists.
@@ -408,13 +411,14 @@ is in reset, as seen in the core.
 10.1 Outline
 ------------
 
-The macros take 24 x 16.72 x 42.0 = 16,853 um2. Synthesis at four lanes
-gave 51,973 cells of 6,536 um2, so 48% starting utilization gives a core
-of 48,660 um2, which at 2.5:1 is 347.058 x 140.400 um on the site grid. The
-figures are those of the synthesis at the RTL of this version (run 3 of the
-run table), which the flow recomputes at each synthesis. The
-flow computes the outline from the synthesized area, and the outline is frozen
-at RTL freeze.
+The macros take 24 x 16.72 x 42.0 = 16,853 um2. The first synthesis at four
+lanes gave 51,973 cells of 6,536 um2, so 48% starting utilization gave a core
+of 48,660 um2, which at 2.5:1 is 347.058 x 140.400 um on the site grid and
+the M4 pitch. With a margin of 2.16 um the die is 351.378 x 144.720 um
+(50,851.4 um2). This outline was frozen at RTL freeze, and the flow takes it
+as fixed figures, so that a later RTL change moves the utilization and not
+the outline. The RTL with the port register slices synthesizes to 6,702 um2
+of cells, 48.3% of the core.
 
 10.2 Macros and columns
 -----------------------
@@ -437,6 +441,14 @@ Back end, 2 columns    ``u_grid_est_l0`` to ``l3``       ``u_grid_sum_l0`` to ``
                                                                                            AHB and crossings
 =====================  ================================  ================================  =====================================
 
+The input region was kept. A trial placement without it, with the six macro
+columns spread over the whole width and 24.4 um pin channels, gave 350,752 um
+of wire after detailed placement against 331,432 um, at about the same slack
+(-1.7 against -2.8 ps with ideal clocks), because wider columns move the
+lanes and the back end apart. The observation port cells stand in the input
+region beside their pins (section 10.3). The input register and the staging
+stations are placed by the lanes that they feed.
+
 Signals route on M1 to M7 and cross the macros on M5 to M7. M8 and M9 carry
 power only.
 
@@ -451,19 +463,74 @@ run north over the sum macros on tracks that the strap plan keeps free.
 so that its first buffer stands on rows and not on a macro. ``rst_n`` and the
 scan pins are spread along the rest of the south edge.
 
+The registers that a stream port reaches through logic, the logic in between,
+and the registers that drive the stream outputs are moved after global
+placement into a strip along their pins' edge, at least 8 um wide and sized
+for their cells at 30% density. Global placement had pulled the weight
+port registers up to 250 um from their pins, toward the weight banks. A
+fence in global placement made the placer diverge.
+
 10.4 Clock tree
 ---------------
 
 The ``clk`` tree starts at its south pin and is built over the registers and
-clock gates. Every clock gate takes ``clk`` itself, so that the tree has one
-level of gating. A read-data station's gate combines the lane enable with its
-own load enable instead of standing behind the lane gate, because a gate
-behind a gate adds its depth to the insertion delay of every register. The
-macro clock pins hang on that tree rather than on a separate macro tree, so
-that the macros and their read-data stations are clocked together. The weight
-banks take the free clock and the grid macros the grid store's gated clock.
-Clock gates are placed by their loads. Clock nets that drive only buffers and
+clock gates, in clusters of at most 20 registers and 40 um, on a wire model
+of M5. Every clock gate takes ``clk`` itself, so that the tree has one level
+of gating. A read-data station's gate combines the lane enable with its own
+load enable instead of standing behind the lane gate, because a gate behind a
+gate adds its depth to the insertion delay of every register. Clock gates
+are placed by their loads.
+
+The tree builder puts the registers that no cluster takes into the nearest
+cluster whatever its extent, and such a leaf reached across the core with
+117 ps of clock slew at TT. After the tree is built, each register more than
+20 um from the median of its leaf moves to the leaf of the same branch whose
+median is nearer, a buffer that the builder put on a leaf for a long wire is
+fed from the leaf's parent instead, and each leaf buffer moves to the centre
+of its registers.
+
+The SRAM clock pins are taken off the tree before it is built, since the
+builder would give them a shallow tree of their own. The four SRAMs of a
+lane or back-end column that share a clock (``clk`` for the weight banks,
+the grid store's gated clock for the grid macros) share one column buffer in
+the central channel at the x of their pin channel, fed from the nearest pin
+of a trunk net of that clock, so that it is a sibling of the register leaf
+buffers. A BUFx8 at each clock pin drives the pin's 25 fF alone. The SRAMs
+are so clocked one buffer stage after their registers, on purpose: their
+address and write paths cross the core, while their read data goes only to
+the stations in their own pin channel. Clock nets that drive only buffers and
 gates are routed at double spacing on M4 to M7.
+
+Two more steps keep the port registers together. The scan chains are cut
+by location before the tree exists, so a chain's last flip-flop, which
+drives a ``scan_out`` port, can land on a late leaf. Each chain end that
+arrives more than 15 ps from the stream port registers' mean changes places
+in its chain with a flip-flop within 60 um that arrives near that mean. The
+reset synchronizers of ``clk``, whose reset comes from a port, get a leaf of
+their own fed one stage higher.
+
+The following table gives the routed tree of run 23 with its extracted
+parasitics (``make clock-tree``, one session a corner). The spread is the
+largest distance of a port register from the port registers' mean. The
+port registers are the 355 registers of ``clk`` and 142 of ``hclk`` that a
+port reaches or that drive a port.
+
+=============================  ==============  ==============  ==============
+Figure                         SS (ps)         TT (ps)         FF (ps)
+=============================  ==============  ==============  ==============
+``clk`` insertion, mean        339.6           253.0           204.2
+``clk`` insertion, range       299.0 to 411.8  220.6 to 305.3  176.4 to 254.3
+``clk`` skew                   112.9           84.7            78.0
+``clk`` port-register spread   22.7            25.5            26.7
+SRAM clock pins                367.7 to 482.9  274.6 to 361.1  222.6 to 292.1
+``clk`` clock pin slew, worst  55.1            39.4            31.8
+``hclk`` insertion, mean       137.4           103.8           84.9
+``hclk`` skew                  9.0             8.0             7.3
+=============================  ==============  ==============  ==============
+
+The port registers' spread is held to 40 ps at every corner and the clock
+slew to 50 ps at TT before routing (``make cts-clocks``), which leaves 7 ps
+of the 47 ps limit and 10 ps of the 60 ps limit for routing.
 
 10.5 Power grid
 ---------------
@@ -476,6 +543,30 @@ that band. The static IR drop limit is 3% of the supply on each rail, and
 the block is a leaf of its unit, so that limit is its own drop, fed over its
 M9 supply pins.
 
+At 0.7 V the 24 macros draw about 171 mA on each rail, and the limit is
+21 mV. The following table gives the straps.
+
+=====  ==========  ==========  ============  ==============================
+Layer  Width (um)  Pitch (um)  Direction     Use
+=====  ==========  ==========  ============  ==============================
+M1     0.018       0.54        Horizontal    Cell rails
+M2     0.018       0.54        Horizontal    Cell rails, doubled
+M5     0.120       5.40        Vertical      Rows to M6 over the channel
+M5     0.120       2.70        Vertical      Over the macros, to their M4
+                                             pins
+M6     0.288       5.40        Horizontal    Core straps
+M7     0.544       10.80       Vertical      Core straps
+M8     1.600       21.60       Horizontal    Mesh
+M9     1.600       21.60       Vertical      Mesh and supply pins
+=====  ==========  ==========  ============  ==============================
+
+The M5 straps over the macros stand at half the core pitch, because the
+macro rows carry twice the block average and each macro reaches the grid
+only through its M4 pins. The M6 to M7 and M7 to M8 vias use a cut pitch of
+0.078 um and the M8 to M9 vias 0.114 um, because the default via arrays
+break the via spacing rules. Signal tracks on M5 and M7 between the straps
+carry the AHB pins north over the sum macros.
+
 11 Power
 ========
 
@@ -486,6 +577,26 @@ receivers have clock enables of their own, so that weights load, results are
 read and sums are cleared while disarmed. The idle figure is taken with the
 streams running and no weight load or register traffic. SLVT cells are at most
 32% of the cells.
+
+The ratio is measured by ``make idle-power`` on the final netlist with its
+extracted parasitics. The testbench's workload run gives the activity of two
+windows. The disarmed window runs from 328 to 6,110 ns (6,145 cycles, four
+symbol times of 1,536 cycles) with both streams valid, and the load window
+from 7,172 to 17,700 ns (11,188 cycles) of sustained armed traffic. Every
+one of the 230,107 cell pins is annotated from the trace in both windows.
+The 24 macros are left out, because their power comes from a typical-only
+view. The following table gives run 23.
+
+=======  ==============  ==============  =========  ==========
+Corner   Disarmed (mW)   Load (mW)       Ratio      Limit
+=======  ==============  ==============  =========  ==========
+TT       2.873           27.451          10.47%     15%
+SS       3.073           22.556          13.62%     given only
+=======  ==============  ==============  =========  ==========
+
+Clock power is about half of the disarmed figure (1.41 of 2.87 mW at TT).
+The activity comes from a simulation without cell delays, so
+glitch power is left out of both windows.
 
 12 Verification
 ===============
