@@ -55,6 +55,25 @@ Run    RTL                     Flow                Stage       WNS clk    TNS   
 13     ``4d9511c``             ``a8b2eae``         ECO, GDS,   -33.3      -426       +3.3       --          0    8,018          51.4    5.7    ``first_full_pass.rst``
                                                    sign-off
 14     ``4d9511c``             ``e70c4e2``         ECO, GDS    -35.4      -408       +6.2       --          0    8,023          51.4    6.2    ``first_full_pass.rst``
+15     ``53bc042``             uncommitted         clock tree  -2.1       -4.5       +7.4       --          --   8,046          51.5    5.2    ``closure.rst``
+                               working tree
+16     ``53bc042``             uncommitted         placed, no  -1.7       -9.8       -3.8       --          --   7,561          50.4    3.9    ``closure.rst``
+                               working tree        input
+                                                   region
+17     ``53bc042``             uncommitted         global      --         --         --         --          --   --             --      --     ``closure.rst``,
+                               working tree        placement                                                                                   GPL-0305
+18     ``53bc042``             uncommitted         clock tree  -1.3       -5.5       +8.4       --          --   8,067          51.5    6.4    ``closure.rst``
+                               working tree
+19     ``53bc042``             uncommitted         ECO, GDS,   +6.1       0.0        +10.1      0           0    8,566          52.5    5.2    ``closure.rst``
+                               working tree        sign-off
+20     ``53bc042``             uncommitted         clock tree  -1.1       -3.0       +8.3       --          --   8,226          51.9    3.7    ``closure.rst``
+                               working tree
+21     ``53bc042``             ``af17066``         ECO, GDS,   +18.1      0.0        -1.8       0           0    8,572          52.6    --     ``closure.rst``
+                                                   sign-off
+22     ``53bc042``             ``64d9df6``         hold ECO    --         --         +5.7       --          0    --             --      --     ``closure.rst``
+                                                   round
+23     ``53bc042``             ``45c5912``         ECO, GDS,   +22.4      0.0        +6.0       0           0    8,572          52.6    5.6    ``closure.rst``
+                                                   sign-off
 =====  ======================  ==================  ==========  =========  =========  =========  ==========  ===  =============  ======  =====  ===========================
 
 Run 4 is ``bash .ci/run`` on a clean checkout of ``fa8bebd`` with an empty
@@ -84,27 +103,40 @@ enables of clock gates that the deep gated trees clock early (Clock tree
 and global route, section 6). Run 6 routed with no overflow. Its slack is
 that of global-route parasitics, without repair.
 
+Runs 15 to 23 are the closure at RTL ``53bc042``, recorded in
+``closure.rst``. Runs 15 to 18 and 20 judged the input region, the port
+cells and the clock tree at placement and after the tree, and run 17
+stopped in global placement (GPL-0305). Runs 19 and 21 were whole passes
+with sign-off. The databases of runs 21 and 22 were lost with their
+machine, and run 22, the first hold round on run 21's database, had not
+reached sign-off. Run 23 is ``make signoff`` from a clean checkout of
+``45c5912`` on a new machine. Its setup and TNS are sign-off's at SS, and
+its hold is sign-off's at FF. It repeated run 21's figures to the digit up
+to global route, and its detailed route gave +22.4 ps against run 21's
++18.3 ps.
+
 2 Current layout
 ================
 
-Run 13 is the current layout, ``build/mottramite_evm/final.odb`` and
-``final.gds``, built by ``make gds`` at RTL ``4d9511c``. Its figures are
-given below, from the sign-off run unless a stage is named.
+Run 23 is the current layout, ``build/mottramite_evm/final.odb`` and
+``final.gds``, built by ``make signoff`` at ``45c5912`` (RTL ``53bc042``).
+Its figures are given below, from the sign-off run unless a script is
+named.
 
 =================================  ==========================================
 Figure                             Value
 =================================  ==========================================
-Cells after synthesis              51,948 (Yosys, flat netlist)
-Cells after routing                63,645 (taps, fill and macros aside)
-Scan flip-flops                    5,535 ``SDFHx1`` in 9 chains
+Cells after synthesis              53,033 (Yosys, flat netlist)
+Cells after routing                68,834 placed cells (sign-off's count)
+Scan flip-flops                    5,869 ``SDFHx1`` in 9 chains
+                                   (``make scan-shift``)
 Core                               347.058 x 140.400 um (48,727 um2), die
                                    50,851 um2
-Utilization                        48.0% at synthesis, 51.4% routed
-Setup, ``clk`` at SS               -33.3 ps on 21 endpoints (TNS -426 ps)
-Hold, worst                        +3.25 ps at FF, both modes
+Utilization                        48.3% at synthesis, 52.6% routed
+Setup, ``clk`` at SS               +22.4 ps
+Hold, worst                        +6.0 ps at FF, both modes
 Router markers, DRC, LVS           0; ``drc`` and ``lvs`` pass
-Static IR drop                     1.30% on VDD, 1.27% on VSS
-SLVT share                         5.7% of the cells (limit 32%)
-Verdict                            SIGNOFF OPEN, with setup at SS, the port
-                                   registers' spread and clock slew pending
+Static IR drop                     1.29% on VDD, 1.27% on VSS
+SLVT share                         5.6% of the cells (limit 32%)
+Verdict                            SIGNOFF PASS
 =================================  ==========================================
