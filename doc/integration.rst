@@ -139,11 +139,23 @@ File                                           Content
 
 The timing models were written with no driving cell at the inputs, so the
 unit's own drivers apply. They carry no on-chip variation: the block is
-signed off with 5% OCV on every cell and net, which adds up to 37 ps to an
-input's setup and 39 ps to an output's clock-to-output at SS on the paths of
-the functional constraints (the check of the views in ``make views-check``
-prints the figure of each corner). The unit adds that margin, or its own OCV,
-at the block's pins.
+signed off with 5% OCV on every cell and net. In run 23 that derate adds
+up to the figures of the following table on the paths of the functional
+constraints, as ``make views-check`` prints them. The unit adds that margin,
+or its own OCV, at the block's pins.
+
+======  ==============  ==============  =================
+Corner  Setup (ps)      Hold (ps)       Clock to output
+                                        (ps)
+======  ==============  ==============  =================
+SS      36.0            26.7            39.0
+TT      24.5            20.0            28.2
+FF      18.6            15.6            22.1
+======  ==============  ==============  =================
+
+Without the derate, every setup, hold and clock-to-output figure of the
+three models lies within 2.0 ps of an OpenSTA session on the final netlist
+and SPEF at the same corner (at most 0.84 ps off in run 23).
 
 8 Figures that rest on the SRAM model
 =====================================

@@ -159,6 +159,8 @@ Run         Tree                        Port skew SS    Port skew TT    Port ske
 20          and chain ends, resets      20.8            24.6            25.8            36.4
 21          and reset leaves            22.7            25.9            26.8            35.9
 21, routed  sign-off, extracted         23.0            25.6            27.1            39.3
+23          as run 21                   22.7            25.9            26.8            35.9
+23, routed  sign-off, extracted         23.1            25.7            27.2            39.4
 ==========  ==========================  ==============  ==============  ==============  ===============
 
 The 1,085 port registers of run 13 are 355 now, since the slices stand
@@ -178,17 +180,17 @@ The SRAMs are clocked after their registers on purpose: their address and
 write paths cross the core from the weight address register and the loader,
 while their read data goes only to the stations in their own pin channel
 and to the back end's registers next to the grid macros. The following
-table gives each SRAM column's clock arrival after the tree of run 21, on
-placement parasitics, against the mean of the ``clk`` registers (364.3 ps at
-SS, 218.3 ps at FF).
+table gives each SRAM column's clock arrival after the tree of run 23, on
+placement parasitics (``make cts-clocks``), against the mean of the ``clk``
+registers.
 
 ==================================  ==================  ==================
 SRAMs                               SS (ps)             FF (ps)
 ==================================  ==================  ==================
 Lane 0 banks                        +38 to +50          +28 to +39
 Lane 1 banks                        +23 to +35          +14 to +25
-Lane 2 banks                        +47 to +58          +27 to +38
-Lane 3 banks                        +68 to +79          +46 to +57
+Lane 2 banks                        +49 to +60          +28 to +39
+Lane 3 banks                        +77 to +89          +54 to +65
 Grid macros, est and sum            +144 to +160        +82 to +97
 ==================================  ==================  ==================
 

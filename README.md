@@ -6,12 +6,12 @@ into four layer symbols with stored precoder weights, estimates each layer's
 channel on DMRS symbols, equalizes data symbols, and sums error energy and
 reference energy for every RB and layer, which software reads over AHB-Lite.
 It is one flat block in ASAP7 at 1.0625 GHz with 24 `fakeram_256x64` macros
-and four combining lanes, taken from RTL to a routed, filled layout and its
-GDS by the project's own OpenROAD flow.
+and four combining lanes, taken from RTL to a routed, filled layout, its GDS
+and its hand-off views by the project's own OpenROAD flow.
 
-![Routed layout of run 13](runs/layout.png)
+![Routed layout of run 23](runs/layout.png)
 
-The picture is the routed database of run 13 (`runs/runs.rst`), signal
+The picture is the routed database of run 23 (`runs/runs.rst`), signal
 layers M2 (light blue) to M7 (red) over the weight banks in four lane
 columns and the grid macros in the two back-end columns. The supply grid is
 left out of the picture. It is written by `make layout-image`, and the IR
@@ -19,68 +19,66 @@ drop map `runs/ir_drop.png` by `make ir-map` from the sign-off run's tables.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure. Timing is sign-off's, with extracted parasitics, 5% OCV
-and the uncertainties, in both modes at SS (0.63 V, 100 C), TT and FF. The
-SRAM has a typical-only view, so every slack that crosses a macro is an
-estimate. Run 13 is RTL `4d9511c` built by flow `a8b2eae` (`make gds`) and
-judged by `signoff run` with the configuration of `4617763`; its records are
-`runs/first_full_pass.rst` and `runs/signoff.csv`.
+The table gives each target of the specification against its measured
+figure. Run 23 is `make signoff` from a clean checkout of `45c5912` (RTL
+`53bc042`), followed by `signoff run --record` on the same build. Timing is
+sign-off's, with extracted parasitics, 5% OCV and the uncertainties, in
+both modes at SS (0.63 V, 100 C), TT and FF. The SRAM has a typical-only
+view, so every slack that crosses a macro, the macro power and the IR drop
+are estimates. The records are `runs/closure.rst` and `runs/signoff.csv`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock `clk`, setup | 941 ps, closes at SS with OCV | -33.3 ps at SS on 21 endpoints (TNS -426 ps), +83.6 ps at TT, +122.9 ps at FF; +0.4 ps in the flow after detailed route, before the hold ECO | `4d9511c`, run 13 (run 12) |
-| Fabric clock `hclk`, setup | 2 ns | met; +379.1 ps in the flow after the ECO | `4d9511c`, run 13 |
-| Shift mode, setup | 10 ns | +514.1 ps at SS | `4d9511c`, run 13 |
-| Hold | closes at SS and FF | +18.5 ps at SS, +15.5 ps at TT, +3.25 ps at FF, both modes | `4d9511c`, run 13 |
-| Port registers against the mean `clk` arrival | 5% of the period (47 ps) at every corner | 83.7 ps at SS, 73.8 ps at TT, 68.1 ps at FF | `4d9511c`, run 13 |
-| Clock pin slew at TT | 60 ps | 117.4 ps on 51 of 5,543 pins | `4d9511c`, run 13 |
-| Insertion delay and skew of `clk` | reported | 334 ps mean (309 to 427) at SS, 203 ps (189 to 281) at FF; `hclk` 139 ps at SS (`make clock-tree`) | `4d9511c`, run 13 |
-| Global-route overflow | none | 0 | `4d9511c`, run 11 |
-| Router markers, DRC, LVS | none | 0 markers; `drc`, `lvs`, `routing` pass | `4d9511c`, run 13 |
-| Signals on M1 to M7 only | M8 and M9 for power | `routing` passes with `top_layer = M7` | `4d9511c`, run 13 |
-| Static IR drop | at most 3% per rail | 1.30% on VDD (9.07 mV), 1.27% on VSS, worst macro `u_wgt_store.u_wbank_l2_s0_b0.u_ram` (`runs/ir_drop.png`) | `4d9511c`, run 13 |
-| Starting utilization | 48% | 48.0% at synthesis; 51.4% routed | `4d9511c`, run 13 |
-| Outline | about 2.5:1, frozen at RTL freeze | core 347.058 x 140.400 um (48,727 um2), die 50,851 um2 | `4d9511c`, run 13 |
-| Cells | about 50,000, at most 100,000 | 51,948 synthesized, 63,645 routed | `4d9511c`, run 13 |
-| SLVT share | at most 32% of cells | 5.7% | `4d9511c`, run 13 |
-| Lanes | 2 to 4 | 4 (`FIGURE lanes`) | `4d9511c`, run 13 |
-| Cycles per subcarrier x lanes | at most 64 | 16 x 4 = 64 | `4d9511c`, run 13 |
-| Subcarrier rate | 66 M/s | 66.4 M/s (1000 / (16 x 0.941)) | `4d9511c`, run 13 |
-| Lane accumulator | one cycle | one cycle by construction, timed in the single-cycle setup check | `4d9511c`, run 13 |
-| Last antenna sample to RB sum | at most 14 cycles | 12, in netlist simulation of the final netlist (`make latency`) | `4d9511c`, run 13 |
-| Weight bank address to lane operand | at most 4 cycles | 3 from the address register, 2 from the bank's capture (`make latency`) | `4d9511c`, run 13 |
-| Idle to full-load standard-cell power | at most 15% | 9.77% (2.14 of 21.94 mW at TT, final netlist without parasitics, `make idle-power`) | `4d9511c`, run 13 |
-| Scan | full scan, 9 chains | 5,535 scan flip-flops in 9 chains, shifted through in Icarus (`make scan-shift`) | `4d9511c`, run 13 |
-| Control outputs after reset | none unknown in a four-state run | none unknown (`make four-state`) | `4d9511c` |
-| Testbench on RTL and netlists | every run passes | 11 of 11 runs on the RTL; `gatesim` passes on the synthesized and final netlists | `4d9511c`, run 13 |
-| Equivalence and RTL comparison | proved | `equiv` and `rtl` pass; 3 of 18,480 points of `rtl` rest on random cycles | `4d9511c`, run 13 |
-| Crossings | every crossing listed and of its scheme | `crossings` passes | `4d9511c`, run 13 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `4d9511c`, run 13 |
-| Coverage | 90% of lines and branches | 100%, with one saturation branch excluded for its reason | `4d9511c`, run 13 |
+| Core clock `clk`, setup | 941 ps, closes at SS with OCV | +22.4 ps at SS, +143.4 ps at TT, +189.6 ps at FF | `45c5912`, run 23 |
+| Fabric clock `hclk`, setup | 2 ns | met in sign-off; +369.6 ps at SS in the flow after the ECO | `45c5912`, run 23 |
+| Shift mode, setup | 10 ns | +628.2 ps at SS | `45c5912`, run 23 |
+| Hold | closes at SS and FF | +15.3 ps at SS, +13.5 ps at TT, +6.0 ps at FF, both modes | `45c5912`, run 23 |
+| Port registers against the mean `clk` arrival | 5% of the period (47 ps) at every corner | 23.1 ps at SS, 25.7 ps at TT, 27.2 ps at FF (351 registers); `hclk` 4.2 ps at SS | `45c5912`, run 23 |
+| Clock pin slew at TT | 60 ps | 39.4 ps, worst of 5,877 pins | `45c5912`, run 23 |
+| Insertion delay and skew of `clk` | reported | 339.6 ps mean (299.0 to 411.8) and 112.9 ps of skew at SS, 204.2 ps (176.4 to 254.3) at FF; macros 367.7 to 482.9 ps at SS; `hclk` 137.4 ps at SS (`make clock-tree`) | `45c5912`, run 23 |
+| Global-route overflow | none | 0 | `45c5912`, run 23 |
+| Router markers, DRC, LVS | none | 0 markers; `routing`, `drc` and `lvs` pass | `45c5912`, run 23 |
+| Signals on M1 to M7 only | M8 and M9 for power | `routing` passes with `top_layer = M7` | `45c5912`, run 23 |
+| Static IR drop | at most 3% per rail | 1.29% on VDD (9.06 mV), 1.27% on VSS (8.87 mV), worst macro `u_wgt_store.u_wbank_l2_s0_b0.u_ram` | `45c5912`, run 23 |
+| Starting utilization | 48% | 48.0% at the first synthesis; 48.3% at synthesis of the final RTL, 52.6% routed | `45c5912`, run 23 |
+| Outline | about 2.5:1, frozen at RTL freeze | die 351.378 x 144.720 um (50,851 um2, limit 50,852), core 347.058 x 140.400 um | `45c5912`, run 23 |
+| Cells | about 50,000, at most 100,000 | 53,033 synthesized (50,798 without buffers and ties), 68,834 routed | `45c5912`, run 23 |
+| SLVT share | at most 32% of cells | 5.6% | `45c5912`, run 23 |
+| Lanes | 2 to 4 | 4 (`FIGURE lanes`) | `45c5912`, run 23 |
+| Cycles per subcarrier x lanes | at most 64 | 16 x 4 = 64 | `45c5912`, run 23 |
+| Subcarrier rate | 66 M/s | 66.4 M/s (1000 / (16 x 0.941)) | `45c5912`, run 23 |
+| Lane accumulator | one cycle | one cycle by construction, timed in the single-cycle setup check | `45c5912`, run 23 |
+| Last antenna sample to RB sum | at most 14 cycles | 13 for layer 3 (10 to 13 for layers 0 to 3), on every one of 384 counted subcarriers, in netlist simulation of the final netlist (`make latency`) | `45c5912`, run 23 |
+| Weight bank address to lane operand | at most 4 cycles | 3 from the address register, 2 from the bank's capture (`make latency`) | `45c5912`, run 23 |
+| Idle to full-load standard-cell power | at most 15% | 10.47% at TT (2.87 of 27.45 mW), 13.62% at SS; final netlist with its SPEF, disarmed window of 6,145 cycles (4 symbol times) against the workload's 11,188, macros left out (`make idle-power`) | `45c5912`, run 23 |
+| Power on the workload | reported | 186.7 mW at TT, of which 169.9 mW in the macros (estimate) | `45c5912`, run 23 |
+| Scan | full scan, 9 chains | 5,869 scan flip-flops in 9 chains (707, 706 x 7, 220), shifted through the final netlist in Icarus (`make scan-shift`) | `45c5912`, run 23 |
+| Control outputs after reset | none unknown in a four-state run | none unknown (`make four-state`) | `45c5912`, run 23 |
+| Testbench on RTL and netlists | every run passes | 15 of 15 runs on the RTL; `gatesim` 22 of 22 on the synthesized and final netlists | `45c5912`, run 23 |
+| Equivalence and RTL comparison | proved | `equiv` and `rtl` pass; 3 of 19,482 points of `rtl` rest on random cycles | `45c5912`, run 23 |
+| Crossings | every crossing listed and of its scheme | `crossings` passes | `45c5912`, run 23 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `45c5912`, run 23 |
+| Coverage | 90% of lines and branches | 100%, with 2 of 576 points of one saturation branch left out for their reason | `45c5912`, run 23 |
+| Hand-off views | built and checked | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC of `func` and `shift`; `make views-check` passes: LEF pins and M1 to M7 obstructions equal the layout, Liberty pins and arcs equal the netlist, figures within 2.0 ps of STA without derate (at most 0.84 ps off), netlist links, both SDC read with no unmatched name | `45c5912`, run 23 |
 
 ## Status
 
-The design is not signed off. The machine's `signoff` command is the
-sign-off, and only its SIGNOFF PASS counts. Run 13 failed setup at SS,
-the port registers' spread around the mean clock arrival and clock pin
-slew, and every other check passed. The three misses stand in
-`signoff/pending` with their figures and causes, so the run's verdict is
-SIGNOFF OPEN:
+The design is signed off. The machine's `signoff` command is the
+sign-off, and run 23 gave SIGNOFF PASS at `mottramite_evm` with
+`signoff/pending` empty:
 
-- Setup at SS misses by 33.3 ps on the weight stream's port paths.
-  `wgt_tvalid` has a 518 ps input budget and enables all 128 beat registers
-  of the weight loader, so the rest of the period carries a buffer tree of
-  128 loads. Detailed routing had met setup (+0.4 ps); the hold ECO routes
-  every net again on the guides and lost it.
-- The port registers of `clk` spread 84 ps around the mean arrival against
-  47 ps, and 51 clock pins see 117 ps of slew at TT against 60 ps. Both come
-  from a few leaves of the free-running part of `clk`, whose registers lie
-  far apart and which the tree builder clustered across the core.
-- The locked limits give `cells = 100,000` as a ceiling, while the
-  specification plans about 50,000 cells, so sign-off's size check is looser
-  than the specification. The item stands in `signoff/pending` as
-  `cells_limit`.
+    SIGNOFF PASS mottramite_evm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The first sign-off run of `make signoff` failed only `record`, because the
+figures had moved from those recorded for run 13, and the run with
+`--record` renewed `runs/signoff.csv`. Frozen, rebuilt, levels and faults
+have nothing to judge here (no frozen database, no committed views, no
+hardened block, no project fault), and the kit has no antenna rules. All the
+project's own scripts of `make own-checks` passed on run 23, each also
+failing on its bad input: four-state run, scan shift through all 9 chains,
+clock figures before and after routing, both latencies, idle power ratio,
+bus plan, port paths, view checks, IR drop map, and floorplan and chain
+check.
 
 Four mutants survive, within the bars. None can be caught at the ports: bit
 34 of the error-energy carry-save sum is constant 1 (proved with Yosys
@@ -90,22 +88,39 @@ operand pairs on a model of the tree), the reference-store enable in the
 drain state differs only where no beat enters (argued from the control's
 transitions, not proved), and a clock gate's test pin changes power only.
 
-The idle power ratio and the latencies are measured on the final netlist
-without parasitics, in zero-delay simulation. The hand-off views
-(`make views`: GDS, LEF abstract, netlist, SPEF, and Liberty and SDC at the
-slow and fast corners) were built from run 13's database and not checked
-further. This is one flat level with no hardened partition, so no flat timing across a
-hierarchy applies.
+The following are known weaknesses, each recorded in `runs/closure.rst`:
 
-RTL freeze is declared at `4d9511c`. From there on an RTL change needs a
-reason from a report, a review finding or a failing test. The outline of
-that RTL is given in the table above.
+- The grid macros are clocked 144 to 160 ps after the mean `clk` register
+  arrival at SS, behind the grid store's gated branch. The cause of that
+  branch's lateness was not found, and its cost is hold buffers on the grid
+  write data.
+- Global route repairs hold with a 20 ps margin and inserts about 4,000 hold
+  buffers, most of them on SRAM inputs.
+- The Liberty views carry no OCV derate, which at SS is up to about 39 ps
+  on a port path (`doc/integration.rst`).
+- The idle power ratio rests on zero-delay activity, so glitch power is left
+  out.
+- `bash .ci/run` passed on a clean checkout of `2d63135` in 27.5 minutes
+  on the machine of run 23, above the aim of 20 minutes. On that machine
+  every flow stage took about twice as long as on the machine of runs 4 to
+  22, where CI took 12 min 53 s (run 4).
+- Detailed routing did not repeat exactly: runs 21 and 23, on two machines
+  at eight threads, agree up to global route and differ by 4.1 ps of setup
+  after detailed routing.
+
+This is one flat level with no hardened partition, so no flat timing across
+a hierarchy applies.
+
+## Release
+
+Release 1.0 waits for `signoff run signoff/mottramite_evm.toml --release`
+on the committed design of run 23.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface, design review (reStructuredText) |
+| `doc/` | Specification, interface, integration notes, bus plan, design review (reStructuredText) |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Python reference model and vector generator |
 | `tb/` | Self-checking testbench |
@@ -113,8 +128,8 @@ that RTL is given in the table above.
 | `constraints/` | SDC of the `func` and `shift` modes, and the flow's SDC |
 | `flow/` | OpenROAD stages in Tcl and Python on OpenDB, under make |
 | `scripts/` | Project checks that the sign-off command does not make |
-| `signoff/` | Sign-off configuration and the locked limits |
-| `runs/` | Run table, run records, layout picture |
+| `signoff/` | Sign-off configuration, the locked limits and the pending list |
+| `runs/` | Run table, run records, layout picture, IR drop map, recorded sign-off figures |
 
 ## Tools
 
@@ -128,10 +143,10 @@ Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | Command | Does |
 |---|---|
 | `bash .ci/run` | The test command: the generated vectors against the model; the four-state run and its failing case; sign-off's lock, design, bench, mutants and coverage; the flow through global placement with its constraint, macro and supply checks; the early sign-off run on the placed database; the floorplan and scan chain check and its failing cases |
-| `make gds` | Synthesis to the routed, filled database and its GDS in `build/mottramite_evm/`: synthesis, floorplan, scan swap, macros, taps, grid, pins, global placement, scan chains, repair, detailed placement, clock tree, global route, detailed route, ECO, fill and stream |
-| `make views` | The hand-off views: GDS, LEF abstract, netlist, SPEF, and Liberty and SDC of each corner |
+| `make gds` | Synthesis to the routed, filled database and its GDS in `build/mottramite_evm/`: synthesis, floorplan, scan swap, macros, taps, grid, pins, global placement, port cells and scan chains, repair, detailed placement, clock tree, global route, detailed route, ECO repair and hold rounds, fill and stream |
+| `make views` | The hand-off views in `build/mottramite_evm/views/`: Liberty at SS, TT and FF, SDC of `func` and `shift`, SPEF, with the GDS, LEF abstract and netlist beside them |
 | `make signoff` | Every result from a clean checkout to GDS and the views, the whole `signoff run`, then the project's own scripts (`make own-checks`) |
-| `make own-checks` | Four-state run, scan shift, clock tree figures, latencies, idle power ratio, IR drop map and floorplan check, each with its failing case |
+| `make own-checks` | Four-state run, scan shift, clock tree figures before and after routing, latencies, idle power ratio, bus plan, port paths, view checks, IR drop map and floorplan check, each with its failing case |
 | `make test` | `signoff run` of lock, design, bench, mutants and coverage |
 | `make early` | `signoff run --early` on the placed database |
 | `make vectors` | Regenerates the model's vectors in `tests/cases/` |
