@@ -113,8 +113,15 @@ a hierarchy applies.
 
 ## Release
 
-Release 1.0 waits for `signoff run signoff/mottramite_evm.toml --release`
-on the committed design of run 23.
+Release 1.0 of `mottramite_evm` is commit `3bad89c`, which holds the RTL of
+`53bc042` and the flow of `45c5912` and quotes the figures of run 23.
+`signoff run signoff/mottramite_evm.toml --release` on a checkout of
+`3bad89c` with run 23's build gave:
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release builds from its own checkout with `make signoff`.
 
 ## Layout of the repository
 
