@@ -506,7 +506,10 @@ of a lane, the four grid estimate macros and the four grid sum macros each
 share a column buffer in the central channel, and a BUFx8 at each clock pin
 drives the pin's 25 fF alone. The column buffer is tapped from the net of
 its clock's tree whose arrival puts the column on its target, which the flow
-finds by measuring the column and moving the tap. A trunk net of ``clk``
+finds by measuring the column and moving the tap. A BUFx4 at the tap net's
+pin nearest the column drives the wire to the column buffer, so that the
+tap net carries one input pin and not up to 80 um of wire, which made every
+register below the tapped trunk 15 ps later. A trunk net of ``clk``
 serves the weight banks. The grid macros take the grid store's gated clock,
 whose output comes too late for them, so the gate takes its clock earlier
 from the ``clk`` tree and its registers stand behind a chain of delay

@@ -131,6 +131,11 @@ export GROUTE_HOLD_MARGINS := sram 25 register 15 port 25
 # sign-off in the first full pass.
 export GROUTE_SETUP_MARGIN := 20
 
+# The ECO repairs setup on extracted parasitics up to the release's 15 ps
+# at SS, with 5 ps for the nets that it routes again, and puts no hold
+# buffer that takes a path below that margin.
+export ECO_SETUP_MARGIN := 20
+
 # The second ECO round repairs hold at FF alone, on sign-off's view of the
 # port budgets, with a small margin.
 export FAST_HOLD_MARGIN := 3

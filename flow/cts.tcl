@@ -508,32 +508,64 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Connects a column buffer to the tap that puts the column's earliest pin
-# nearest its target and not more than 3 ps below it. A tap's column is
-# predicted from the tap's arrival and its wire to the column buffer, at
-# 0.25 ps a micron, with the rest of the column's delay as measured at the
-# tap before. Taps more than 80 um from the column buffer are left out, and
-# the best of the measured taps is kept.
+# Connects a column to the tap that puts the column's earliest pin nearest
+# its target and not more than 3 ps below it. A tap's column is predicted
+# from the tap's arrival and its wire to the column buffer, at 0.25 ps a
+# micron, with the rest of the column's delay as measured at the tap before.
+# Taps more than 80 um from the column buffer are left out, and the best of
+# the measured taps is kept.
+#
+# The column's wire is driven by a small tap buffer placed at the tap net's
+# pin nearest the column. Hung on the tap net itself, the wire of the lane 1
+# column (66 um) made the whole register tree below clk_regs 15 ps later.
+proc tap_point {net buffer column_x column_y} {
+  set best ""
+  set best_distance 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $buffer} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      continue
+    }
+    set distance [expr {abs($x - $column_x) + abs($y - $column_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $x $y]
+      set best_distance $distance
+    }
+  }
+  return [list {*}$best $best_distance]
+}
+
+proc connect_tap {tap_buffer net x y} {
+  set input [$tap_buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  $tap_buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $tap_buffer setPlacementStatus PLACED
+}
 proc column_score {arrival target} {
   return [expr {abs($arrival - $target) + ($arrival < $target - 3.0 ? 1000.0 : 0.0)}]
 }
 
-proc tap_column {buffer members root column_x column_y target} {
+proc tap_column {tap_buffer members root column_x column_y target} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set candidates {}
   foreach net [tap_nets $root] {
     set driver [driver_of $net]
-    if {$driver eq "" || $driver eq $buffer} {
+    if {$driver eq "" || $driver eq $tap_buffer} {
       continue
     }
-    lassign [$driver getLocation] x y
-    set distance [expr {(abs($x - $column_x) + abs($y - $column_y)) / double($dbu)}]
+    lassign [tap_point $net $tap_buffer $column_x $column_y] x y distance
+    set distance [expr {$distance / double($dbu)}]
     if {$distance <= 80.0} {
-      lappend candidates [list $net [net_arrival $net] $distance]
+      lappend candidates [list $net [net_arrival $net] $distance $x $y]
     }
   }
-  set input [$buffer findITerm A]
-  set stage 120.0
+  set stage 140.0
   set tap ""
   set measured {}
   for {set attempt 0} {$attempt < 5} {incr attempt} {
@@ -551,10 +583,7 @@ proc tap_column {buffer members root column_x column_y target} {
       break
     }
     set tap $best
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect [lindex $tap 0]
+    connect_tap $tap_buffer {*}[lrange $tap 0 0] {*}[lrange $tap 3 4]
     estimate_parasitics -placement
     set column [tcl::mathfunc::min {*}[column_arrivals $members]]
     dict set measured $tap $column
@@ -572,14 +601,14 @@ proc tap_column {buffer members root column_x column_y target} {
     }
   }
   if {$best ne $tap} {
-    $input disconnect
-    $input connect [lindex $best 0]
+    connect_tap $tap_buffer {*}[lrange $best 0 0] {*}[lrange $best 3 4]
     estimate_parasitics -placement
   }
   return $best
 }
 
 set pin_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
+set tap_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
 set column_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 set clk_mean [register_mean clk]
 dict for {key members} $columns {
@@ -597,6 +626,13 @@ dict for {key members} $columns {
   $buffer setLocation $column_x $channel_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm Y] connect $column_net
+
+  set tap_buffer [odb::dbInst_create $block $tap_master clkbuf_sram_tap_$key]
+  set tap_net [odb::dbNet_create $block clknet_sram_tap_$key]
+  $tap_net setSigType CLOCK
+  [$tap_buffer findITerm Y] connect $tap_net
+  [$buffer findITerm A] connect $tap_net
+
   foreach entry $members {
     set iterm [lindex $entry 0]
     set sram [[$iterm getInst] getName]
@@ -612,7 +648,7 @@ dict for {key members} $columns {
   }
 
   set target [expr {$clk_mean + [dict get $targets $key]}]
-  set tap [tap_column $buffer $members $root $column_x $channel_y $target]
+  set tap [tap_column $tap_buffer $members $root $column_x $channel_y $target]
 
   # A column behind a clock gate can come no earlier than the gate's output.
   # When it is still late at that tap, the gate takes its clock that much earlier from
@@ -648,7 +684,7 @@ dict for {key members} $columns {
       set delayed [odb::dbNet_create $block clknet_gate_delay_$key]
       $delayed setSigType CLOCK
       foreach iterm [$root getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $tap_buffer} {
           $iterm disconnect
           $iterm connect $delayed
         }
@@ -676,7 +712,7 @@ dict for {key members} $columns {
       estimate_parasitics -placement
     }
     set registers_mean [mean [lmap pin $registers {pin_arrival $pin}]]
-    set tap [tap_column $buffer $members $root $column_x $channel_y $target]
+    set tap [tap_column $tap_buffer $members $root $column_x $channel_y $target]
     puts [format "Clock gate %s takes its clock from %s, %.1f ps earlier, with %d delay buffers ahead of its registers (%+.1f ps from the register mean)" \
       [$gate getName] [$best getName] $late $stages [expr {$registers_mean - $clk_mean}]]
     set late [expr {[tcl::mathfunc::min {*}[column_arrivals $members]] - $target}]

@@ -104,8 +104,8 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) \
 
 if {$round eq "repair"} {
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 } else {
   repair_timing -hold -hold_margin $::env(FAST_HOLD_MARGIN)
 }

@@ -61,7 +61,7 @@ $(eval $(call stamp,place,$(B)/3_3_repair.odb flow/detail_place.tcl $(TIMING),$(
 $(eval $(call stamp,cts,$(B)/3_4_place.odb flow/cts.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_DIAMETER SCAN_CLK_CHAINS SETUP_MARGIN HOLD_MARGIN SRAM_CLOCK_TARGETS))
 $(eval $(call stamp,groute,$(B)/4_1_cts.odb flow/global_route.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER GRT_ADJUSTMENTS GROUTE_SETUP_MARGIN GROUTE_HOLD_MARGINS SIGNOFF_SDCS))
 $(eval $(call stamp,droute,$(B)/5_1_groute.odb flow/detail_route.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER DROUTE_ITERATIONS))
-$(eval $(call stamp,eco,$(B)/5_2_droute.odb flow/eco.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER DROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call stamp,eco,$(B)/5_2_droute.odb flow/eco.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER DROUTE_ITERATIONS ECO_SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call stamp,hold,$(B)/5_3_eco.odb flow/eco.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER DROUTE_ITERATIONS FAST_HOLD_MARGIN))
 $(eval $(call stamp,final,$(B)/5_4_hold.odb flow/final.tcl,FILL_CELLS PHYSICAL_CELLS))
 $(eval $(call stamp,gds,$(B)/final.odb flow/stream.py,TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS GDS_EMPTY_ALLOWED))

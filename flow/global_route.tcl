@@ -131,8 +131,12 @@ foreach clock [dict keys $uncertainty] {
     }
   }
 }
+# A hold buffer is put only where the path keeps the setup margin, which is
+# held for routing and the ECO. Without it, hold buffers took the weight
+# port's paths from +20 to -6 ps at global route. What is left is repaired
+# by the ECO on extracted parasitics.
 puts "Hold margins at global route: $margins, $base_margin ps given to the repair"
-repair_timing -hold -hold_margin $base_margin
+repair_timing -hold -hold_margin $base_margin -setup_margin $::env(GROUTE_SETUP_MARGIN)
 
 foreach clock [dict keys $uncertainty] {
   set pins [all_registers -clock $clock -edge_triggered -clock_pins]
