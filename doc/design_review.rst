@@ -19,7 +19,9 @@ the Mottramite-EVM specification were fixed before the RTL was written. The
 testbench later found one fault in the RTL (R20), and the first clock tree
 one in the clock structure (R21). The SRAM clock schedule of release 1.1
 (specification, sections 10.4 and 10.5) was read in the same way by one
-reader who had only the requirements and those two sections (R24 to R29).
+reader who had only the requirements and those two sections (R24 to R29),
+and again, with the tap buffer of the column wires, by a new reader
+(R30 to R34).
 The last column names the
 testbench run (by its plusargs) or the flow run that covers the fault. Each
 testbench run named there passed on the final RTL (``53bc042``) in the
@@ -282,3 +284,44 @@ the covering test or run.
        The delay chain at the gate is sized by measurement in the flow, not
        from that figure.
      - Clock-tree log of run 26
+   * - R30
+     - Both grid columns hang behind one gate. Advancing the gate by about
+       150 ps puts the grid estimate column at -7 ps but the grid sum column
+       at -15.4 ps, 12.4 ps below its bound, and no single shift puts both
+       on target.
+     - Major
+     - None needed. Each column has its own tap, measured against its own
+       target, and the grid sum column takes a later net of the gate's
+       delay chain. Run 29 placed it at +15.1 to +16.2 ps.
+     - SRAM windows in ``make cts-clocks`` of runs 29 and 30
+   * - R31
+     - The clock slew budget is checked at TT, while the routed tree of run
+       23 had 55.1 ps at SS, so a tree at the TT bound could exceed 60 ps at
+       SS.
+     - None
+     - No change, as for R24. The 60 ps clock-pin limit is sign-off's at
+       typical, and slew at SS is held by the Liberty limits in sign-off's
+       electrical check.
+     - ``clocks`` and ``electrical`` in the sign-off run of run 30
+   * - R32
+     - The surplus delay-buffer rule counts only registers, so removing a
+       buffer above a column tap would move that column 14 to 19 ps early.
+     - Minor
+     - None needed. The buffers are removed before any column is tapped, so
+       no tap can hang below a removed buffer.
+     - Clock-tree log of run 30
+   * - R33
+     - The upper bound adds the read-data slack to the column's latest
+       arrival, while the worst read path may start at its earliest macro.
+       Lane 1's bound of +126 ps leaves 41.6 ps, not 50 ps.
+     - Minor
+     - The upper bound now takes the earliest arrival (lane 1 +117 ps), and
+       the read-data paths are timed on the built design in sign-off.
+     - SRAM windows in ``make cts-clocks``, setup in the sign-off run of
+       run 30
+   * - R34
+     - The FF lower bound of -150 ps assumed a reader at the mean. A reader
+       50.1 ps after the mean misses hold by 14.1 ps before its data path.
+     - Minor
+     - The FF lower bound is now -100 ps, which leaves that reader 35.9 ps.
+     - SRAM windows in ``make cts-clocks`` of run 30

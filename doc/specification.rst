@@ -570,29 +570,33 @@ sign-off's ``timing/func/SS`` and the SRAM clock arrivals with the extracted
 parasitics (``make clock-tree``). The following table gives them, in ps from
 the ``clk`` register mean at SS. Since the worst path into a column may end
 at its latest macro, the lower bound is the column's latest arrival less its
-setup slack into the column plus 50 ps. The upper bound is the latest
-arrival plus the read-data slack less 50 ps.
+setup slack into the column plus 50 ps. Since the worst read-data path may
+start at its earliest macro, the upper bound is the earliest arrival plus
+the read-data slack less 50 ps.
 
 ==========  ==============  ==========  ===========  ==========  ===========  ======
 Column      Run 23          Setup into  Read-data    Window      Window       Target
             arrival         SS          setup SS     at SS       at FF
 ==========  ==============  ==========  ===========  ==========  ===========  ======
-Lane 0      +43.1 to +50.7  +122.9      +117.0       -22, +117   -150, +40    -9
-Lane 1      +28.1 to +36.5  +128.5      +139.6       -42, +126   -150, +40    -29
-Lane 2      +46.8 to +54.1  +123.7      +143.6       -19, +147   -150, +40    -6
-Lane 3      +78.0 to +86.4  +140.2      +149.1       -3, +185    -150, +40    +10
-Grid est    +142.8 to       +210.3      +157.9       -17, +251   -150, +40    -4
+Lane 0      +43.1 to +50.7  +122.9      +117.0       -22, +110   -100, +40    -9
+Lane 1      +28.1 to +36.5  +128.5      +139.6       -42, +117   -100, +40    -29
+Lane 2      +46.8 to +54.1  +123.7      +143.6       -19, +140   -100, +40    -6
+Lane 3      +78.0 to +86.4  +140.2      +149.1       -3, +177    -100, +40    +10
+Grid est    +142.8 to       +210.3      +157.9       -17, +250   -100, +40    -4
             +143.3
-Grid sum    +134.6 to       +190.0      +181.3       -3, +267    -150, +40    +10
+Grid sum    +134.6 to       +190.0      +181.3       -3, +265    -100, +40    +10
             +136.3
 ==========  ==============  ==========  ===========  ==========  ===========  ======
 
 At FF, setup has more than 180 ps to spare on every SRAM path, so the window
 there is set by hold. Its upper bound, +40 ps from the register mean, caps
 the hold repair on the write data, and sign-off's hold check at FF judges
-each write path against its own writer. Its lower bound, -150 ps, keeps the read-data registers' hold, since
-the macro's clock-to-output is 196 ps at FF with the 10% early derate of its
-typical view. The target is set for the earliest pin because the south bank
+each write path against its own writer. Its lower bound, -100 ps, keeps the
+read-data registers' hold, since the macro's clock-to-output is 196 ps at FF
+with the 10% early derate of its typical view, and the latest register of
+run 23 at FF came 50.1 ps after the mean. A column at -100 ps read by that
+register keeps 35.9 ps before its data path, against the 10 ps hold
+uncertainty and the flip-flop's hold time. The target is set for the earliest pin because the south bank
 of a lane is clocked about 12 ps before the north bank.
 
 The scan shift mode moves no SRAM path: the macros are not on a chain, their

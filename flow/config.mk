@@ -110,8 +110,8 @@ export SRAM_CLOCK_TARGETS := lane0 -9 lane1 -29 lane2 -6 lane3 10 grid_est -4 gr
 
 # SRAM clock windows at SS and FF, in ps from the clk register mean, as
 # derived in the specification's clocking section
-export SRAM_WINDOWS_SS  := lane0 {-22 117} lane1 {-42 126} lane2 {-19 147} lane3 {-3 185} grid_est {-17 251} grid_sum {-3 267}
-export SRAM_WINDOWS_FF  := lane0 {-150 40} lane1 {-150 40} lane2 {-150 40} lane3 {-150 40} grid_est {-150 40} grid_sum {-150 40}
+export SRAM_WINDOWS_SS  := lane0 {-22 110} lane1 {-42 117} lane2 {-19 140} lane3 {-3 177} grid_est {-17 250} grid_sum {-3 265}
+export SRAM_WINDOWS_FF  := lane0 {-100 40} lane1 {-100 40} lane2 {-100 40} lane3 {-100 40} grid_est {-100 40} grid_sum {-100 40}
 
 # ---------------------------------------------------------------- global route
 
