@@ -39,7 +39,7 @@ Back end      250.1 to 349.2
 =============
 
 The station, wire and repeater figures of sections 3 to 8 come from the final
-database of run 23 (RTL ``53bc042``, commit ``45c5912``), which
+database of run 30 (RTL ``53bc042``, commit ``d84a117``), which
 ``scripts/bus_plan.py`` reads with OpenDB. The script writes the tables of
 those sections, and they are not edited by hand. It finds each station by a
 pattern on instance or port names and follows the nets from the station's
@@ -88,7 +88,7 @@ inverting output only, so most register sources drive one inverter next to the
 register, which counts as a repeater.
 
 The latency rows give the figures of ``scripts/latency.py`` in netlist
-simulation of the final netlist of run 23, beside the bounds of the
+simulation of the final netlist of run 30, beside the bounds of the
 specification, section 6. The other buses have no latency figure.
 
 The observation slice puts one register between the port and the input
@@ -104,7 +104,7 @@ The observation stream carries one sample a cycle, 12-bit I and Q in
 ``u_obs_in`` and the sample station of ``u_staging`` to the operand registers
 of all four lanes. The framing bits ``obs_tuser`` and ``obs_tlast`` go to the
 control and are not listed. The following table gives the observation bus in
-run 23.
+run 30.
 
 ..  table observation
 
@@ -116,19 +116,19 @@ run 23.
 | 1   | obs_tdata[23:0] pins              | 24    | x 0.0 to 0.1    |      |      |       |        |               |                      |            |             |              |
 |     |                                   |       | y 45.9 to 79.7  |      |      |       |        |               |                      |            |             |              |
 +-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| 2   | u_obs_slice.{out_data,            | 48    | x 8.8 to 12.9   | 1    | 24   | 2     | 31.4   | 39.5 / 63.3   | 0/33/38/26/1/1/0     | 3.29 / 4   | 2.29        | 4.5 / 27.4   |
+| 2   | u_obs_slice.{out_data,            | 48    | x 8.8 to 12.9   | 1    | 24   | 2     | 31.4   | 41.2 / 64.3   | 0/34/40/25/0/1/0     | 4.92 / 5   | 3.92        | 4.0 / 27.4   |
 |     | spare_data_q}                     |       | y 63.7 to 71.3  |      |      |       |        |               |                      |            |             |              |
 +-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| 3   | u_obs_in.beat_sample              | 24    | x 58.6 to 93.7  | 2    | 24   | 1     | 81.3   | 56.6 / 86.4   | 0/45/7/44/0/3/0      | 1.08 / 2   | 0.00        | 8.7 / 32.9   |
+| 3   | u_obs_in.beat_sample              | 24    | x 58.6 to 93.7  | 2    | 24   | 1     | 81.3   | 56.7 / 85.7   | 0/42/7/48/1/3/0      | 1.08 / 2   | 0.00        | 8.7 / 32.9   |
 |     |                                   |       | y 65.9 to 71.8  |      |      |       |        |               |                      |            |             |              |
 +-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| 4   | u_staging.station_sample          | 24    | x 62.0 to 94.8  | 3    | 24   | 1     | 32.7   | 20.4 / 37.7   | 0/16/15/61/2/6/0     | 1.92 / 5   | 0.92        | 3.6 / 31.4   |
+| 4   | u_staging.station_sample          | 24    | x 62.0 to 94.8  | 3    | 24   | 1     | 32.7   | 20.1 / 36.8   | 0/18/16/53/2/12/0    | 2.17 / 5   | 1.17        | 3.4 / 31.5   |
 |     |                                   |       | y 65.9 to 81.8  |      |      |       |        |               |                      |            |             |              |
 +-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| 5   | g_lane[*].u_lane.{negate_i_first, | 96    | x 66.0 to 200.2 | 4    | 24   | 4     | 134.7  | 139.9 / 172.0 | 0/9/20/60/2/10/0     | 2.21 / 4   | 0.00        | 14.4 / 126.3 |
+| 5   | g_lane[*].u_lane.{negate_i_first, | 96    | x 66.0 to 200.2 | 4    | 24   | 4     | 134.7  | 140.0 / 176.1 | 0/8/19/64/2/6/0      | 2.21 / 4   | 0.00        | 14.4 / 126.3 |
 |     | negate_q_first, operand_sample_q} |       | y 47.5 to 87.8  |      |      |       |        |               |                      |            |             |              |
 +-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| Latency, last antenna sample at the port to its error term in the RB sum: 13 cycles in netlist simulation of run 23, bound 14                                                     |
+| Latency, last antenna sample at the port to its error term in the RB sum: 13 cycles in netlist simulation of run 30, bound 14                                                     |
 +-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
 
 Synthesis keeps the odd bits of each lane's operand sample as the Booth sign
@@ -147,7 +147,7 @@ The weight stream carries 128 bits a beat from the east pins to the loader.
 The loader pairs two beats into one 64-bit word for every layer and writes the
 idle set of all four layers on the odd beat (specification, section 5), so the
 write data of layer L reaches the four banks in lane L's column. The following
-table gives the weight stream in run 23.
+table gives the weight stream in run 30.
 
 ..  table weight_load
 
@@ -159,13 +159,13 @@ table gives the weight stream in run 23.
 | 1   | wgt_tdata[127:0] pins              | 128   | x 351.2 to 351.4 |      |      |       |        |               |                      |            |             |              |
 |     |                                    |       | y 45.3 to 79.8   |      |      |       |        |               |                      |            |             |              |
 +-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| 2   | u_wgt_load.beat_data_q             | 128   | x 336.1 to 340.4 | 1    | 128  | 1     | 20.6   | 18.1 / 28.3   | 0/60/12/25/0/3/0     | 4.59 / 5   | 3.34        | 3.2 / 10.1   |
+| 2   | u_wgt_load.beat_data_q             | 128   | x 336.1 to 340.4 | 1    | 128  | 1     | 20.6   | 21.2 / 40.0   | 0/57/20/19/1/2/0     | 6.99 / 7   | 5.74        | 2.6 / 9.8    |
 |     |                                    |       | y 45.4 to 80.7   |      |      |       |        |               |                      |            |             |              |
 +-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| 3   | u_wgt_load.{even_q, write_data}    | 384   | x 75.7 to 236.7  | 2    | 128  | 2     | 262.3  | 194.4 / 314.7 | 0/6/3/71/0/20/0      | 2.28 / 3   | 0.00        | 31.1 / 118.1 |
+| 3   | u_wgt_load.{even_q, write_data}    | 384   | x 75.7 to 236.7  | 2    | 128  | 2     | 262.3  | 194.3 / 314.0 | 0/6/3/69/0/21/0      | 2.28 / 3   | 0.00        | 31.1 / 118.1 |
 |     |                                    |       | y 44.8 to 81.8   |      |      |       |        |               |                      |            |             |              |
 +-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| 4   | u_wgt_store.u_wbank_l*_s*_b*.u_ram | 16    | x 51.7 to 250.1  | 3    | 256  | 4     | 103.0  | 169.1 / 202.3 | 0/7/37/18/37/0/1     | 10.77 / 16 | 7.78        | 14.5 / 91.9  |
+| 4   | u_wgt_store.u_wbank_l*_s*_b*.u_ram | 16    | x 51.7 to 250.1  | 3    | 256  | 4     | 103.0  | 151.3 / 186.7 | 0/6/37/20/35/0/2     | 7.23 / 11  | 4.24        | 18.0 / 91.9  |
 |     | wd_in                              |       | y 2.2 to 142.6   |      |      |       |        |               |                      |            |             |              |
 +-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
 | Latency: not measured in netlist simulation. The specification gives no bound.                                                                                                      |
@@ -175,8 +175,9 @@ The port register of row 2 stands within 15 um of its pins, so the port
 budget carries 21 um of wire. The pairing registers of row 3 are spread along
 the lane columns near the banks, so row 3 is the longest register-to-register
 hop of this plan and runs mostly on M4 and M6. Most repeaters of the write
-data in row 4 are hold buffers at the bank inputs, which the late weight bank
-clocks call for (specification, section 10.4).
+data in row 4 are hold buffers at the bank inputs (4.24 of 7.23 a bit),
+which the macros' 50 ps input hold at FF calls for (specification, section
+10.5).
 
 5 Reference stream
 ==================
@@ -185,7 +186,7 @@ The reference stream carries one 64-bit beat, the ideal symbols of the four
 layers, from the east pins into the eight entries of the reference buffer. At
 each hand-off the staging unit takes the head entry into ``record_x_q`` and
 then ``handoff_x``, and the equalizer squares each layer's reference for the
-error unit. The following table gives the reference bus in run 23.
+error unit. The following table gives the reference bus in run 30.
 
 ..  table reference
 
@@ -197,25 +198,25 @@ error unit. The following table gives the reference bus in run 23.
 | 1   | ref_tdata[63:0] pins           | 64    | x 351.2 to 351.4 |      |      |       |        |              |                      |            |             |             |
 |     |                                |       | y 80.9 to 98.1   |      |      |       |        |              |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
-| 2   | u_ref_slice.{out_data,         | 128   | x 338.4 to 349.1 | 1    | 64   | 2     | 21.4   | 27.2 / 38.1  | 0/25/45/24/4/2/0     | 3.83 / 4   | 2.83        | 2.7 / 16.4  |
+| 2   | u_ref_slice.{out_data,         | 128   | x 338.4 to 349.1 | 1    | 64   | 2     | 21.4   | 38.9 / 56.1  | 0/17/44/29/8/2/0     | 5.67 / 6   | 4.67        | 3.3 / 16.4  |
 |     | spare_data_q}                  |       | y 75.9 to 98.0   |      |      |       |        |              |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
-| 3   | u_ref_fifo.entries             | 512   | x 316.1 to 343.3 | 2    | 64   | 8     | 36.7   | 20.9 / 42.4  | 0/15/28/56/0/0/0     | 1.16 / 2   | 0.16        | 4.3 / 32.5  |
+| 3   | u_ref_fifo.entries             | 512   | x 316.1 to 343.3 | 2    | 64   | 8     | 36.7   | 20.5 / 43.1  | 0/17/27/56/0/0/0     | 1.00 / 1   | 0.00        | 4.3 / 32.5  |
 |     |                                |       | y 73.7 to 99.1   |      |      |       |        |              |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
-| 4   | u_staging.record_x_q           | 64    | x 285.0 to 333.2 | 3    | 512  | 0.12  | 45.8   | 11.5 / 49.2  | 0/36/43/20/0/1/0     | 0.38 / 1   | 0.00        | 1.1 / 42.3  |
+| 4   | u_staging.record_x_q           | 64    | x 285.0 to 333.2 | 3    | 512  | 0.12  | 45.8   | 11.6 / 49.2  | 0/36/45/18/0/0/0     | 0.38 / 1   | 0.00        | 1.1 / 42.3  |
 |     |                                |       | y 78.3 to 94.5   |      |      |       |        |              |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
-| 5   | u_staging.handoff_x            | 64    | x 282.9 to 331.2 | 4    | 64   | 1     | 38.5   | 10.5 / 42.1  | 0/22/33/39/0/6/0     | 0.05 / 1   | 0.00        | 3.0 / 34.6  |
+| 5   | u_staging.handoff_x            | 64    | x 282.9 to 331.2 | 4    | 64   | 1     | 38.5   | 10.7 / 44.0  | 0/23/34/41/0/1/0     | 0.05 / 1   | 0.00        | 3.0 / 34.6  |
 |     |                                |       | y 81.0 to 93.7   |      |      |       |        |              |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
-| 6   | u_equalizer.{later_x_q, x_i,   | 64    | x 216.6 to 328.3 | 5    | 64   | 1     | 120.1  | 44.0 / 149.2 | 0/8/18/60/2/12/0     | 1.59 / 6   | 0.00        | 10.5 / 93.5 |
+| 6   | u_equalizer.{later_x_q, x_i,   | 64    | x 216.6 to 328.3 | 5    | 64   | 1     | 120.1  | 44.1 / 151.1 | 0/9/19/65/1/6/0      | 1.59 / 6   | 0.00        | 10.5 / 93.5 |
 |     | x_layer_q}                     |       | y 63.2 to 93.2   |      |      |       |        |              |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
-| 7   | u_equalizer.{ref_square_i,     | 28    | x 221.2 to 233.0 | 6    | 16   | 1.75  | 14.7   | 39.8 / 61.0  | 0/40/53/8/0/0/0      | 3.12 / 5   | 0.00        | 3.8 / 10.7  |
+| 7   | u_equalizer.{ref_square_i,     | 28    | x 221.2 to 233.0 | 6    | 16   | 1.75  | 14.7   | 39.5 / 59.0  | 0/37/51/11/1/0/0     | 3.12 / 5   | 0.00        | 3.8 / 11.0  |
 |     | ref_square_q}                  |       | y 57.2 to 69.4   |      |      |       |        |              |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
-| 8   | u_error.{square_ref_i_q,       | 28    | x 265.0 to 279.6 | 7    | 28   | 1     | 58.5   | 55.2 / 69.0  | 0/12/18/55/1/14/0    | 1.11 / 2   | 0.04        | 14.7 / 52.2 |
+| 8   | u_error.{square_ref_i_q,       | 28    | x 265.0 to 279.6 | 7    | 28   | 1     | 58.5   | 55.1 / 71.6  | 0/12/17/60/1/9/0     | 1.07 / 2   | 0.00        | 14.8 / 52.2 |
 |     | square_ref_q_q}                |       | y 54.0 to 60.5   |      |      |       |        |              |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
 | Latency: not measured in netlist simulation. The specification gives no bound.                                                                                                |
@@ -235,7 +236,7 @@ antenna on every cycle. The weight address register drives the address pins of
 all 16 banks through the read and write address multiplexer of each set and
 bank. The banks return their words to the read-data stations, which synthesis
 names after the output ``weight_word``, and each lane selects its operand from
-its two stations. The following table gives the read path in run 23, with the
+its two stations. The following table gives the read path in run 30, with the
 address in rows 1 and 2 and the data in rows 3 to 5.
 
 ..  table weight_read
@@ -248,24 +249,24 @@ address in rows 1 and 2 and the data in rows 3 to 5.
 | 1   | u_wgt_addr.read_address            | 8     | x 205.5 to 213.9 |      |      |       |        |                |                      |            |             |              |
 |     |                                    |       | y 65.9 to 67.8   |      |      |       |        |                |                      |            |             |              |
 +-----+------------------------------------+-------+------------------+------+------+-------+--------+----------------+----------------------+------------+-------------+--------------+
-| 2   | u_wgt_store.u_wbank_l*_s*_b*.u_ram | 16    | x 51.7 to 250.1  | 1    | 8    | 16    | 218.7  | 997.8 / 1029.6 | 0/23/19/34/6/18/0    | 15.25 / 16 | 4.25        | 29.0 / 115.6 |
+| 2   | u_wgt_store.u_wbank_l*_s*_b*.u_ram | 16    | x 51.7 to 250.1  | 1    | 8    | 16    | 218.7  | 991.0 / 1008.2 | 0/22/19/35/5/18/0    | 11.00 / 11 | 0.00        | 32.8 / 115.6 |
 |     | addr_in                            |       | y 2.2 to 142.6   |      |      |       |        |                |                      |            |             |              |
 +-----+------------------------------------+-------+------------------+------+------+-------+--------+----------------+----------------------+------------+-------------+--------------+
 | 3   | u_wgt_store.u_wbank_l*_s*_b*.u_ram | 16    | x 51.7 to 250.1  |      |      |       |        |                |                      |            |             |              |
 |     | rd_out                             |       | y 2.2 to 142.6   |      |      |       |        |                |                      |            |             |              |
 +-----+------------------------------------+-------+------------------+------+------+-------+--------+----------------+----------------------+------------+-------------+--------------+
-| 4   | u_wgt_store.weight_word            | 512   | x 68.4 to 226.1  | 3    | 1024 | 0.5   | 83.9   | 33.8 / 85.8    | 0/28/46/12/14/0/1    | 0.21 / 1   | 0.00        | 9.9 / 70.2   |
+| 4   | u_wgt_store.weight_word            | 512   | x 68.4 to 226.1  | 3    | 1024 | 0.5   | 83.9   | 33.8 / 86.0    | 0/29/46/11/14/0/0    | 0.21 / 1   | 0.00        | 9.9 / 70.2   |
 |     |                                    |       | y 31.1 to 115.3  |      |      |       |        |                |                      |            |             |              |
 +-----+------------------------------------+-------+------------------+------+------+-------+--------+----------------+----------------------+------------+-------------+--------------+
-| 5   | g_lane[*].u_lane.operand_weight_q  | 128   | x 65.6 to 214.6  | 4    | 512  | 0.25  | 95.2   | 34.6 / 122.4   | 0/8/42/4/45/0/0      | 1.00 / 1   | 0.00        | 7.8 / 61.3   |
+| 5   | g_lane[*].u_lane.operand_weight_q  | 128   | x 65.6 to 214.6  | 4    | 512  | 0.25  | 95.2   | 34.8 / 122.5   | 0/8/45/4/42/0/1      | 1.00 / 1   | 0.00        | 7.8 / 61.3   |
 |     |                                    |       | y 48.9 to 88.8   |      |      |       |        |                |                      |            |             |              |
 +-----+------------------------------------+-------+------------------+------+------+-------+--------+----------------+----------------------+------------+-------------+--------------+
-| Latency, weight bank address to lane operand: 3 cycles in netlist simulation of run 23, bound 4                                                                                      |
+| Latency, weight bank address to lane operand: 3 cycles in netlist simulation of run 30, bound 4                                                                                      |
 +-----+------------------------------------+-------+------------------+------+------+-------+--------+----------------+----------------------+------------+-------------+--------------+
 
 The weight address register stands in lane 3's column and not in the input
 region of the floorplan, so its farthest loads are lane 0's banks. Its
-fan-out to 16 banks carries the most repeaters per bit of this plan, 15.25 a
+fan-out to 16 banks carries the most repeaters per bit of this plan, 11 a
 bit with a largest gap of 115.6 um. The weight bound is met with one cycle
 to spare.
 
@@ -277,7 +278,7 @@ its subcarrier (specification, section 9.1). The equalizer's products go to
 the channel estimator on DMRS symbols and to the error unit on data symbols,
 the estimator's sums go to the divider, and the divider's estimate words and
 the error unit's sum words are written to the grid macros. The following table
-gives these paths in run 23. Rows 1, 7 and 9 are sources.
+gives these paths in run 30. Rows 1, 7 and 9 are sources.
 
 ..  table lane_results
 
@@ -289,31 +290,31 @@ gives these paths in run 23. Rows 1, 7 and 9 are sources.
 | 1   | g_lane[*].u_lane.ys            | 144   | x 115.3 to 182.0 |      |      |       |        |               |                      |            |             |             |
 |     |                                |       | y 67.0 to 91.5   |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
-| 2   | u_equalizer.{later_ys_q,       | 284   | x 165.1 to 236.9 | 1    | 144  | 1.97  | 139.6  | 23.4 / 77.5   | 0/12/25/63/1/0/0     | 1.28 / 3   | 0.00        | 9.3 / 73.7  |
+| 2   | u_equalizer.{later_ys_q,       | 284   | x 165.1 to 236.9 | 1    | 144  | 1.97  | 139.6  | 23.6 / 79.2   | 0/11/25/62/1/0/0     | 1.28 / 3   | 0.00        | 9.3 / 73.7  |
 |     | tree_i_q, tree_q_q}            |       | y 71.3 to 104.0  |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
-| 3   | u_equalizer.{corr_i, corr_q}   | 54    | x 223.2 to 237.9 | 2    | 176  | 0.31  | 53.5   | 4.1 / 43.2    | 0/41/41/18/0/0/0     | 0.17 / 2   | 0.00        | 1.8 / 17.2  |
+| 3   | u_equalizer.{corr_i, corr_q}   | 54    | x 223.2 to 237.9 | 2    | 176  | 0.31  | 53.5   | 4.3 / 43.8    | 0/43/42/14/0/0/0     | 0.17 / 2   | 0.00        | 1.7 / 17.2  |
 |     |                                |       | y 71.5 to 92.1   |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
-| 4   | u_chest.{rb_corr_i, rb_corr_q} | 240   | x 235.0 to 267.3 | 3    | 54   | 4.44  | 53.3   | 48.7 / 128.9  | 0/25/48/25/2/0/0     | 2.67 / 6   | 0.00        | 10.0 / 43.6 |
+| 4   | u_chest.{rb_corr_i, rb_corr_q} | 240   | x 235.0 to 267.3 | 3    | 54   | 4.44  | 53.3   | 48.9 / 134.0  | 0/25/50/24/0/1/0     | 2.67 / 6   | 0.00        | 10.0 / 43.6 |
 |     |                                |       | y 62.9 to 97.2   |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
-| 5   | u_divider.{held_corr_i_q,      | 240   | x 234.3 to 270.0 | 4    | 240  | 1     | 24.3   | 7.4 / 29.0    | 0/40/40/18/0/1/0     | 1.85 / 4   | 0.85        | 1.2 / 23.9  |
+| 5   | u_divider.{held_corr_i_q,      | 240   | x 234.3 to 270.0 | 4    | 240  | 1     | 24.3   | 6.7 / 30.5    | 0/42/39/19/0/0/0     | 1.17 / 2   | 0.17        | 1.3 / 23.9  |
 |     | held_corr_q_q}                 |       | y 62.4 to 98.5   |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
-| 6   | u_error.{square_carry_q,       | 63    | x 235.0 to 263.1 | 3    | 32   | 1.97  | 57.0   | 147.1 / 197.9 | 0/28/50/20/2/0/0     | 9.12 / 14  | 0.00        | 6.5 / 36.7  |
+| 6   | u_error.{square_carry_q,       | 63    | x 235.0 to 263.1 | 3    | 32   | 1.97  | 56.8   | 147.4 / 196.1 | 0/29/50/19/1/1/0     | 9.12 / 14  | 0.00        | 6.5 / 36.7  |
 |     | square_sum_q}                  |       | y 45.6 to 61.6   |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
 | 7   | u_divider.estimate_write_data  | 61    | x 268.8 to 280.2 |      |      |       |        |               |                      |            |             |             |
 |     |                                |       | y 104.0 to 130.4 |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
-| 8   | u_grid.u_grid_est_l*.u_ram     | 4     | x 250.1 to 349.2 | 7    | 61   | 4     | 79.1   | 96.7 / 124.1  | 0/17/13/36/1/33/0    | 13.95 / 15 | 11.95       | 7.0 / 51.9  |
+| 8   | u_grid.u_grid_est_l*.u_ram     | 4     | x 250.1 to 349.2 | 7    | 61   | 4     | 79.1   | 90.3 / 116.9  | 0/15/12/36/1/36/0    | 6.21 / 7   | 4.21        | 10.8 / 51.9 |
 |     | wd_in                          |       | y 100.6 to 142.6 |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
 | 9   | u_error.sum_write_data         | 64    | x 268.4 to 281.0 |      |      |       |        |               |                      |            |             |             |
 |     |                                |       | y 25.9 to 51.6   |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
-| 10  | u_grid.u_grid_sum_l*.u_ram     | 4     | x 250.1 to 349.2 | 9    | 64   | 4     | 83.6   | 95.8 / 128.2  | 0/13/17/34/3/33/0    | 8.66 / 9   | 6.66        | 9.2 / 52.0  |
+| 10  | u_grid.u_grid_sum_l*.u_ram     | 4     | x 250.1 to 349.2 | 9    | 64   | 4     | 83.6   | 88.0 / 107.0  | 0/10/16/33/3/37/0    | 4.20 / 5   | 2.20        | 13.2 / 52.0 |
 |     | wd_in                          |       | y 2.2 to 44.2    |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
 | Latency: part of the sample to RB sum figure of the observation stream.                                                                                                        |
@@ -322,8 +323,9 @@ gives these paths in run 23. Rows 1, 7 and 9 are sources.
 Rows 2 to 4 and 6 are loaded through arithmetic, so their wire columns count
 only the wire up to the first gate (section 2). The equalizer stands in the
 lane 2 and lane 3 columns, west of the back end. The write data of the grid
-macros in rows 8 and 10 carries 12.0 and 6.7 hold buffers a bit, because the
-grid macros are clocked 144 to 160 ps after the registers at SS.
+macros in rows 8 and 10 carries 4.2 and 2.2 hold buffers a bit, which the
+macros' 50 ps input hold at FF calls for, with the grid macros clocked
+within 17 ps of the register mean at SS.
 
 8 Grid reads
 ============
@@ -334,7 +336,7 @@ macros. The word is taken into the core-side register ``grid_data_q`` of
 acknowledge toggle arrives (specification, section 8), and driven to
 ``ahb_hrdata`` through the register file's read multiplexer, which selects one
 half. ``u_ahb`` holds no register on the read data. The following table gives
-the read path in run 23.
+the read path in run 30.
 
 ..  table grid_read
 
@@ -347,13 +349,13 @@ the read path in run 23.
 |     | u_grid.u_grid_sum_l*.u_ram     |       | y 2.2 to 142.6   |      |      |       |        |               |                      |            |             |             |
 |     | rd_out                         |       |                  |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
-| 2   | u_cdc.grid_data_q              | 64    | x 282.0 to 292.5 | 1    | 512  | 0.12  | 136.1  | 93.5 / 195.8  | 0/10/15/25/21/27/2   | 0.35 / 1   | 0.00        | 18.3 / 97.8 |
+| 2   | u_cdc.grid_data_q              | 64    | x 282.0 to 292.5 | 1    | 512  | 0.12  | 136.1  | 93.4 / 206.1  | 0/10/15/24/22/28/0   | 0.35 / 1   | 0.00        | 18.3 / 97.8 |
 |     |                                |       | y 47.0 to 96.7   |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
-| 3   | u_cdc.grid_word                | 64    | x 283.2 to 294.1 | 2    | 64   | 1     | 18.7   | 4.3 / 20.8    | 0/42/55/3/0/0/0      | 0.00 / 0   | 0.00        | 0.7 / 14.6  |
+| 3   | u_cdc.grid_word                | 64    | x 283.2 to 294.1 | 2    | 64   | 1     | 18.7   | 5.0 / 20.5    | 0/41/57/2/0/0/0      | 0.00 / 0   | 0.00        | 0.7 / 14.6  |
 |     |                                |       | y 47.2 to 95.6   |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
-| 4   | ahb_hrdata[31:0] pins          | 32    | x 275.3 to 305.9 | 3    | 64   | 0.5   | 104.3  | 110.6 / 203.2 | 0/9/49/15/25/2/0     | 3.09 / 4   | 0.00        | 12.1 / 74.8 |
+| 4   | ahb_hrdata[31:0] pins          | 32    | x 275.3 to 305.9 | 3    | 64   | 0.5   | 104.3  | 111.0 / 204.5 | 0/9/51/15/23/3/0     | 3.09 / 4   | 0.00        | 12.1 / 74.8 |
 |     |                                |       | y 0.0 to 0.1     |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
 | Latency: not measured in netlist simulation. The specification gives no bound.                                                                                                 |

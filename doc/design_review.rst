@@ -25,7 +25,7 @@ and again, with the tap buffer of the column wires, by a new reader
 The last column names the
 testbench run (by its plusargs) or the flow run that covers the fault. Each
 testbench run named there passed on the final RTL (``53bc042``) in the
-sign-off run of run 23, on the RTL and on both netlists.
+sign-off runs of runs 23 and 30, on the RTL and on both netlists.
 
 2 Findings
 ==========
@@ -237,7 +237,7 @@ the covering test or run.
      - No change. Sign-off judges the clock-pin slew at TT only
        (``signoff help timing``: clock-pin slew at typical), and the SS
        figure is given for reference.
-     - Sign-off ``clocks`` of run 26
+     - Sign-off ``clocks`` of run 30
    * - R25
      - The grid store's gate takes its clock about 150 ps earlier than in
        run 23, and its enable comes from registers near the register mean,
@@ -247,7 +247,7 @@ the covering test or run.
      - The enable path had 284 ps of slack in run 23 on placement
        parasitics. Its slack in the new tree is given in the run record, and
        sign-off times the gating check.
-     - Sign-off ``slack`` (gating checks) of run 26
+     - Sign-off ``slack`` (gating checks) of run 30
    * - R26
      - If the grid store's gate passed only the edge of an access, a read
        while disarmed would return stale data, and a write would land at the
@@ -258,7 +258,7 @@ the covering test or run.
        (``host_pending_q``, ``host_done_q``, ``clearing_q``,
        ``clear_done_q``), and the clock plan does not change it. The
        specification's wording was made exact.
-     - ``test=host`` on the RTL and both netlists of run 26
+     - ``test=host`` on the RTL and both netlists of run 30
    * - R27
      - The FF window's upper bound of +40 ps is taken from the register
        mean, while its reasoning is about the registers that write the
@@ -266,7 +266,7 @@ the covering test or run.
      - Minor
      - The bound stays a cap on the column, and the text says so. Hold into
        each macro pin is judged against its own writer by sign-off at FF.
-     - Sign-off ``slack`` (hold at FF) of run 26
+     - Sign-off ``slack`` (hold at FF) of run 30
    * - R28
      - The window bounds took run 23's slacks from the routed database but
        its arrivals from placement, and the earliest arrival of a column,
@@ -275,7 +275,7 @@ the covering test or run.
      - Minor
      - The bounds take routed arrivals, and the lower bound takes the
        column's latest arrival. The targets moved up with them.
-     - SRAM windows in ``make cts-clocks`` of run 26
+     - SRAM windows in ``make cts-clocks`` of run 30
    * - R29
      - The text gave the grid branch as 76 ps late at SS, while the routed
        table of run 23 has no register more than 72.2 ps after the mean.
@@ -283,7 +283,7 @@ the covering test or run.
      - The 76 ps figure is from placement parasitics, and the text says so.
        The delay chain at the gate is sized by measurement in the flow, not
        from that figure.
-     - Clock-tree log of run 26
+     - Clock-tree log of run 30
    * - R30
      - Both grid columns hang behind one gate. Advancing the gate by about
        150 ps puts the grid estimate column at -7 ps but the grid sum column

@@ -79,7 +79,7 @@ chains: chains 0 to 7 on ``clk`` and chain 8 on ``hclk``, both clocks at
 ``scan_in[i]`` to ``scan_out[i]``, and its pins stand side by side on the
 south edge. The scan flip-flops have an inverting output, so a chain of odd
 length returns its pattern inverted. The chains of the current layout hold
-707 or 706 flip-flops on ``clk`` and 220 on ``hclk``, 5,869 in all (run 23),
+707 or 706 flip-flops on ``clk`` and 220 on ``hclk``, 5,869 in all (run 30),
 and their order and lengths follow from the placement and the clock tree
 stage, which moves a chain's first or last flip-flop to one near the mean
 clock arrival, so the test program takes them from the delivered netlist.
@@ -139,7 +139,7 @@ File                                           Content
 
 The timing models were written with no driving cell at the inputs, so the
 unit's own drivers apply. They carry no on-chip variation: the block is
-signed off with 5% OCV on every cell and net. In run 23 that derate adds
+signed off with 5% OCV on every cell and net. In run 30 that derate adds
 up to the figures of the following table on the paths of the functional
 constraints, as ``make views-check`` prints them. The unit adds that margin,
 or its own OCV, at the block's pins.
@@ -148,14 +148,14 @@ or its own OCV, at the block's pins.
 Corner  Setup (ps)      Hold (ps)       Clock to output
                                         (ps)
 ======  ==============  ==============  =================
-SS      36.0            26.7            39.0
-TT      24.5            20.0            28.2
-FF      18.6            15.6            22.1
+SS      35.5            27.1            37.4
+TT      24.4            21.4            26.9
+FF      18.6            17.0            21.0
 ======  ==============  ==============  =================
 
 Without the derate, every setup, hold and clock-to-output figure of the
 three models lies within 2.0 ps of an OpenSTA session on the final netlist
-and SPEF at the same corner (at most 0.84 ps off in run 23).
+and SPEF at the same corner (at most 0.80 ps off in run 30).
 
 8 Figures that rest on the SRAM model
 =====================================

@@ -524,7 +524,7 @@ in its chain with a flip-flop within 60 um that arrives near that mean. The
 reset synchronizers of ``clk``, whose reset comes from a port, get a leaf of
 their own fed one stage higher.
 
-The following table gives the routed tree of run 23 with its extracted
+The following table gives the routed tree of run 30 with its extracted
 parasitics (``make clock-tree``, one session a corner). The spread is the
 largest distance of a port register from the port registers' mean. The
 port registers are the 355 registers of ``clk`` and 142 of ``hclk`` that a
@@ -533,14 +533,14 @@ port reaches or that drive a port.
 =============================  ==============  ==============  ==============
 Figure                         SS (ps)         TT (ps)         FF (ps)
 =============================  ==============  ==============  ==============
-``clk`` insertion, mean        339.6           253.0           204.2
-``clk`` insertion, range       299.0 to 411.8  220.6 to 305.3  176.4 to 254.3
-``clk`` skew                   112.9           84.7            78.0
-``clk`` port-register spread   22.7            25.5            26.7
-SRAM clock pins                367.7 to 482.9  274.6 to 361.1  222.6 to 292.1
-``clk`` clock pin slew, worst  55.1            39.4            31.8
-``hclk`` insertion, mean       137.4           103.8           84.9
-``hclk`` skew                  9.0             8.0             7.3
+``clk`` insertion, mean        336.7           250.3           201.7
+``clk`` insertion, range       297.9 to 380.2  219.6 to 287.9  175.6 to 238.4
+``clk`` skew                   82.3            68.3            62.8
+``clk`` port-register spread   28.3            26.0            25.3
+SRAM clock pins                308.8 to 353.2  229.9 to 261.9  185.0 to 209.9
+``clk`` clock pin slew, worst  61.8            49.0            43.8
+``hclk`` insertion, mean       136.7           103.2           84.4
+``hclk`` skew                  8.3             7.2             6.8
 =============================  ==============  ==============  ==============
 
 The port registers' spread is held to 40 ps at every corner and the clock
@@ -611,7 +611,7 @@ run 23).
 
 Every SRAM clock pin is checked against its column's window at SS and at FF
 after the tree, on placement parasitics (``make cts-clocks``), and a copy of
-the database with eight small buffers ahead of one grid macro's clock pin
+the database with twelve small buffers ahead of one grid macro's clock pin
 must fail that check (``make cts-clocks-bad``).
 
 10.6 Power grid
@@ -665,18 +665,18 @@ extracted parasitics. The testbench's workload run gives the activity of two
 windows. The disarmed window runs from 328 to 6,110 ns (6,145 cycles, four
 symbol times of 1,536 cycles) with both streams valid, and the load window
 from 7,172 to 17,700 ns (11,188 cycles) of sustained armed traffic. Every
-one of the 230,107 cell pins is annotated from the trace in both windows.
+one of the 223,105 cell pins is annotated from the trace in both windows.
 The 24 macros are left out, because their power comes from a typical-only
-view. The following table gives run 23.
+view. The following table gives run 30, with run 23 beside it.
 
-=======  ==============  ==============  =========  ==========
-Corner   Disarmed (mW)   Load (mW)       Ratio      Limit
-=======  ==============  ==============  =========  ==========
-TT       2.873           27.451          10.47%     15%
-SS       3.073           22.556          13.62%     given only
-=======  ==============  ==============  =========  ==========
+=======  ==============  ==============  =========  ============  ==========
+Corner   Disarmed (mW)   Load (mW)       Ratio      Run 23        Limit
+=======  ==============  ==============  =========  ============  ==========
+TT       3.016           27.185          11.10%     10.47%        15%
+SS       3.139           22.310          14.07%     13.62%        given only
+=======  ==============  ==============  =========  ============  ==========
 
-Clock power is about half of the disarmed figure (1.41 of 2.87 mW at TT).
+Clock power is about half of the disarmed figure (1.38 of 3.02 mW at TT).
 The activity comes from a simulation without cell delays, so
 glitch power is left out of both windows.
 

@@ -133,10 +133,11 @@ cts-clocks: $(B)/4_1_cts.odb
 	  grep -E '^(FIGURE|FAIL|SRAM|Port register|Clock slew)' $(B)/cts_clocks_$$corner.log; \
 	done; exit $$status
 
-# A copy of the clocked database with eight small buffers ahead of one grid
-# macro's clock pin must fail its window at SS.
+# A copy of the clocked database with twelve small buffers ahead of one grid
+# macro's clock pin must fail its window at SS. Eight put the grid sum column
+# of run 30 at +259.7 ps, inside its window.
 cts-clocks-bad: $(B)/4_1_cts.odb
-	$(ODB_PY) tests/cases/late_sram_clock.py $(B)/4_1_cts.odb $(B)/late_sram.odb u_grid.u_grid_sum_l3.u_ram > $(B)/late_sram.log 2>&1
+	$(ODB_PY) tests/cases/late_sram_clock.py $(B)/4_1_cts.odb $(B)/late_sram.odb u_grid.u_grid_sum_l3.u_ram 12 > $(B)/late_sram.log 2>&1
 	! env CLOCK_DB=$(B)/late_sram.odb CLOCK_CORNER=slow CLOCK_SRAM_WINDOWS="$(SRAM_WINDOWS_SS)" \
 	  $(OPENROAD) scripts/clock_tree.tcl > $(B)/cts_clocks_bad.log 2>&1
 	grep 'FAIL SRAM u_grid.u_grid_sum_l3.u_ram at' $(B)/cts_clocks_bad.log

@@ -74,6 +74,22 @@ Run    RTL                     Flow                Stage       WNS clk    TNS   
                                                    round
 23     ``53bc042``             ``45c5912``         ECO, GDS,   +22.4      0.0        +6.0       0           0    8,572          52.6    5.6    ``closure.rst``
                                                    sign-off
+24     ``53bc042``             ``7f7a434``         ECO, GDS,   +18.1      0.0        +5.8       0           0    --             --      --     this table
+                                                   sign-off
+25     ``53bc042``             ``0d15225``         clock tree  --         --         --         --          --   --             --      --     ``sram_clocks.rst``
+                               and earlier         trials
+26     ``53bc042``             ``0d15225``,        ECO, GDS,   +2.0       0.0        +10.1      0           0    8,329          --      --     ``sram_clocks.rst``
+                               ``12c014a``         sign-off
+27     ``53bc042``             ``e913137``         global      -6.2       -27.3      +6.5       0           --   8,325          52.1    5.8    ``sram_clocks.rst``
+                                                   route
+28     ``53bc042``             ``45c5912``         global      +6.9       0.0        +15.8      0           --   8,571          52.6    5.6    ``sram_clocks.rst``
+                                                   route
+29     ``53bc042``             ``d84a117``         ECO, GDS,   +22.2      0.0        +10.0      0           0    8,316          52.0    5.4    ``sram_clocks.rst``
+                                                   sign-off
+30     ``53bc042``             ``d84a117``         ECO, GDS,   +22.2      0.0        +10.0      0           0    8,316          52.0    5.4    ``sram_clocks.rst``
+                                                   sign-off
+31     ``53bc042``             ``d84a117``,        global      +1.4       0.0        +5.3       0           --   8,287          52.0    5.4    ``sram_clocks.rst``
+                               SRAM margin 5       route
 =====  ======================  ==================  ==========  =========  =========  =========  ==========  ===  =============  ======  =====  ===========================
 
 Run 4 is ``bash .ci/run`` on a clean checkout of ``fa8bebd`` with an empty
@@ -115,11 +131,39 @@ its hold is sign-off's at FF. It repeated run 21's figures to the digit up
 to global route, and its detailed route gave +22.4 ps against run 21's
 +18.3 ps.
 
+Run 24 is ``make signoff`` from a clean checkout of ``7f7a434`` on another
+15-core machine at eight threads, which took 2 h 7 min. It gave SIGNOFF PASS
+with every own script passing and run 23's figures up to global route
+(3,958 hold buffers, 68,833 placed cells), and setup of +18.1 ps at SS and
+hold of +14.0 ps at SS and +5.8 ps at FF after detailed routing. Its area
+and utilization were not read. Run 25 is five trials of the new clock tree
+stage on run 23's placed database, which set the tap method (Mottramite-EVM
+SRAM clock schedule record, section 3). Run 26 is ``make signoff`` from a
+clean checkout of ``0d15225``, continued at ``12c014a`` from its global
+route. Its sign-off run failed only ``record``, and its hold is sign-off's
+worst. Runs 27 and 28 rebuilt run 26 and run 23 to global route on one new
+machine, to find where run 26 lost its setup: run 27 at eight threads
+repeated run 26 to the digit, and run 28 ran at seven threads beside it.
+Their figures are the flow's at global route.
+
+Run 29 took run 27's placed database through the clock tree stage of
+``d84a117`` at eight threads and on to the views at seven, and a sign-off
+run of its layout failed only ``record``. Run 30 is ``make signoff`` from a
+clean checkout of ``d84a117`` at eight threads, followed by
+``signoff run --record``, which gave SIGNOFF PASS. Both gave the same
+figures at every stage, and their setup, TNS and hold are sign-off's, with
+hold at FF, its worst corner. The flow of run 30 took 1 h 40 min from
+synthesis to the final database, and each sign-off run 20 to 25 minutes.
+Run 31 took run 29's clock tree database, which equals run 30's, through
+global route at seven threads with the SRAM hold margin at global route
+cut from 25 to 5 ps in a working tree, as a third attempt at the SRAM-input
+hold buffers. Its figures are the flow's at global route.
+
 2 Current layout
 ================
 
-Run 23 is the current layout, ``build/mottramite_evm/final.odb`` and
-``final.gds``, built by ``make signoff`` at ``45c5912`` (RTL ``53bc042``).
+Run 30 is the current layout, ``build/mottramite_evm/final.odb`` and
+``final.gds``, built by ``make signoff`` at ``d84a117`` (RTL ``53bc042``).
 Its figures are given below, from the sign-off run unless a script is
 named.
 
@@ -127,16 +171,16 @@ named.
 Figure                             Value
 =================================  ==========================================
 Cells after synthesis              53,033 (Yosys, flat netlist)
-Cells after routing                68,834 placed cells (sign-off's count)
+Cells after routing                65,333 placed cells (sign-off's count)
 Scan flip-flops                    5,869 ``SDFHx1`` in 9 chains
                                    (``make scan-shift``)
 Core                               347.058 x 140.400 um (48,727 um2), die
                                    50,851 um2
-Utilization                        48.3% at synthesis, 52.6% routed
-Setup, ``clk`` at SS               +22.4 ps
-Hold, worst                        +6.0 ps at FF, both modes
+Utilization                        48.3% at synthesis, 52.0% routed
+Setup, ``clk`` at SS               +22.2 ps
+Hold, worst                        +10.0 ps at FF, both modes
 Router markers, DRC, LVS           0; ``drc`` and ``lvs`` pass
 Static IR drop                     1.29% on VDD, 1.27% on VSS
-SLVT share                         5.6% of the cells (limit 32%)
-Verdict                            SIGNOFF PASS
+SLVT share                         5.4% of the cells (limit 32%)
+Verdict                            SIGNOFF PASS (``--record`` run)
 =================================  ==========================================

@@ -10,51 +10,65 @@ SRAM clock schedule and hold repair
 1 Result
 ========
 
-Run 26 is ``make signoff`` from a clean checkout of ``0d15225``. Its global
-route stopped at the new hold margins (``all_fanout`` is not an OpenROAD
-command, and ``set_clock_uncertainty`` takes one figure a command), so the
-checkout was moved to ``12c014a``, which changes only
-``flow/global_route.tcl``, and ``make signoff`` went on from the global
-route, every earlier stage's content stamp being unchanged. Its sign-off run
-passed every check but ``record``:
+Run 30 is ``make signoff`` from a clean checkout of ``d84a117`` (RTL
+``53bc042``) at eight threads. Its sign-off run passed every check but
+``record``, because the standard-cell area had fallen by more than 2% of
+the recorded figure:
 
 .. code-block:: text
 
-   FAIL  record       21 of 23 items passed, 0 s
-           fail cell_area_um2: 8329.4, recorded as 8572.2 (within 171)
-           fail setup_slack_ns: 0.001999, recorded as 0.022396 (within 0.0188)
+   FAIL  record       22 of 23 items passed, 0 s
+           fail cell_area_um2: 8316.2, recorded as 8572.2 (within 171)
    SIGNOFF FAIL mottramite_evm (not signed off): 27 passed; failed: record
 
-Run 26 is therefore not signed off, and no ``--record`` run was made, so
-``runs/signoff.csv`` still holds run 23's figures. Setup at SS is +2.0 ps
-against the +15 ps asked of this release. Release 1.1 was not made, and
-release 1.0 (``3bad89c``, run 23) stays the signed-off release.
+``signoff run --record`` on the same build, from the project's checkout with
+``signoff/pending`` empty, renewed ``runs/signoff.csv`` and gave:
 
-The following table gives run 23 against run 26, from the sign-off runs
-and from ``make hold-buffers`` on the same stages.
+.. code-block:: text
 
-============================================  ==============  ==============
-Figure                                        Run 23          Run 26
-============================================  ==============  ==============
-Setup, ``clk`` at SS (sign-off)               +22.4 ps        +2.0 ps
-Hold, worst (sign-off)                        +6.0 ps         +10.1 ps
-Standard-cell area, routed (sign-off)         8,572.2 um2     8,329.4 um2
-Wire length (sign-off)                        415,831 um      411,079 um
-Power on the workload run at TT               186.7 mW        186.6 mW
-Hold buffers at global route, all             10,493          7,120
-Hold buffers at global route, SRAM inputs     927 (+172       299 (+91
-                                              mixed)          mixed)
-Hold buffers at global route, register D      493             807
-Hold buffers at global route, register SI     5,741           4,123
-Hold buffers in the final database, all       10,530          7,200
-Port-register spread before routing, SS       22.7 ps         34.2 ps
-============================================  ==============  ==============
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mottramite_evm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every script of ``make own-checks`` passed on run 30 but the failing case
+of the SRAM clock check: eight extra buffers put the grid sum column at
++259.7 ps, inside its window (+267 ps then), so ``make cts-clocks-bad`` did
+not fail. The case now uses twelve buffers, and ``make cts-clocks`` and
+``make cts-clocks-bad`` passed on run 30's database afterwards, the bad case
+at +333.9 ps. Setup at SS is
++22.2 ps, against the +15 ps asked of this release, and hold is +10.0 ps at
+FF, its worst corner. The flow took 1 h 40 min from synthesis to the final
+database on this machine.
+
+The following table gives run 23 against runs 26 and 30, from the sign-off
+runs and from the same scripts on each run's stages.
+
+==============================  ================  ================  ================
+Figure                          Run 23            Run 26            Run 30
+==============================  ================  ================  ================
+Setup, clk at SS (sign-off)     +22.4 ps          +2.0 ps           +22.2 ps
+Hold, worst (sign-off)          +6.0 ps, FF       +10.1 ps          +10.0 ps, FF
+Cells, routed (sign-off)        68,834            --                65,333
+Standard-cell area, routed      8,572.2 um2       8,329.4 um2       8,316.2 um2
+Wire length (sign-off)          415,831 um        411,079 um        409,482 um
+Hold buffers, global route      10,493            7,120             6,956
+Hold buffers, final database    10,530            7,200             7,015
+SRAM-input hold buffers,        927 (+172         299 (+91          293 (+49
+global route                    mixed)            mixed)            mixed)
+Standard cells, TT, load        27.45 mW          --                27.18 mW
+Standard cells, TT, disarmed    2.87 mW           --                3.02 mW
+Idle ratio, TT (SS)             10.47% (13.62%)   --                11.10% (14.07%)
+Workload power, TT              186.7 mW          186.6 mW          186.6 mW
+Port-register spread, SS,       22.7 ps           34.2 ps           23.4 ps
+before routing
+Port-register spread,           23.1, 25.7,       --                23.6, 26.3,
+sign-off, SS, TT, FF            27.2 ps                             27.7 ps
+Clock pin slew, TT, sign-off    39.4 ps           --                49.0 ps
+==============================  ================  ================  ================
 
 The workload power is sign-off's average over the whole workload run
-(19,052 ns, ``test=workload``), of which 169.9 mW is the macros' estimate.
-The SRAM-input hold buffers fell to 32% of run 23's by this count, not to a
-quarter. By the bus plan's count, which counts a shared buffer once for
-every bit behind it, run 23 had about 3,150.
+(19,052 ns, ``test=workload``) at TT, of which 169.9 mW is the macros'
+estimate, so it is not to be read against the load window's standard-cell
+figure.
 
 2 Cause of the late grid branch
 ===============================
@@ -135,6 +149,34 @@ stage on run 23's placed database (run 25) set the method:
 The taps of a branch lie one buffer stage apart, about 20 to 25 ps at SS,
 and a tap never puts a column more than 3 ps below its target. A column
 therefore lands up to one stage above its target where no tap is nearer.
+From run 29 on, each column's wire is driven by a BUFx4 at the tap
+(section 5), and the column is measured with it.
+
+The following table gives run 30's SRAM clock arrivals in ps from the
+``clk`` register mean, after the tree on placement parasitics
+(``make cts-clocks``) and routed with the extracted parasitics
+(``make clock-tree``), against the windows of the specification, section
+10.5.
+
+==========  ==========  ==============  ==============  ==============  ==============
+Column      Window      Before routing  Before routing  Routed, SS      Routed, FF
+            at SS       SS              FF
+==========  ==========  ==============  ==============  ==============  ==============
+Lane 0      -22, +110   -17.5 to -5.8   -11.9 to -0.8   -27.9 to -20.3  -16.6 to -9.6
+Lane 1      -42, +117   -28.7 to -17.2  -19.8 to -8.8   -26.1 to -17.7  -16.7 to -8.9
+Lane 2      -19, +140   -10.4 to +1.0   -6.8 to +4.1    -16.8 to -10.6  -8.4 to -2.6
+Lane 3      -3, +177    +2.2 to +13.7   +1.1 to +12.2   -4.6 to +1.8    -2.1 to +4.0
+Grid est    -17, +250   +8.0 to +8.7    +8.1 to +8.8    -5.3 to -4.8    -2.5 to -2.0
+Grid sum    -3, +265    +16.1 to +17.2  +8.0 to +9.1    +15.4 to +16.5  +7.1 to +8.1
+==========  ==========  ==============  ==============  ==============  ==============
+
+Every pin lies inside its window at SS and FF before routing, where the
+windows are checked, and the FF window is -100 to +40 ps for every column.
+Routing moved most columns up to 14.5 ps earlier against the register
+mean, so lane 0 lies up to 5.9 ps below its lower bound after routing. That bound keeps 50 ps for routing and the ECO, and setup into
+the lane 0 macros, like every setup path in sign-off, keeps at least
++22.2 ps.
+
 4 Hold repair
 =============
 
@@ -166,25 +208,167 @@ repair. A trial on a clocked database showed the SRAM write-data slack
 10 ps lower under the margins and its setup slack unchanged. The second ECO
 round at FF stays the last repair, with its 3 ps margin.
 
-5 What failed or went unchecked
+The same comparison on run 30's own global route and detailed route gave
+the following losses, each within the margin of its class at the 99th
+percentile:
+
+.. code-block:: text
+
+   MARGIN sram 1474 1.8 12.9 18.6 36.9
+   MARGIN register_d 4329 1.4 4.8 11.2 19.4
+   MARGIN register_si 5860 0.7 4.1 10.0 25.1
+   MARGIN port 343 2.9 11.3 17.0 24.4
+
+The following table gives the hold buffers by endpoint class
+(``make hold-buffers``) after global route, after the ECO rounds and in the
+final database. A buffer that serves endpoints of two classes is counted as
+mixed. The final database of run 23 adds only fill to its ECO rounds, so its
+count after the ECO rounds is its final count.
+
+=====================  ================  ================  ================
+Class                  Run 23, global    Run 30, global    Run 30, after
+                       route             route             ECO and final
+=====================  ================  ================  ================
+SRAM inputs            927               293               293
+Register D             493               820               820
+Register SI            5,741             4,110             4,168
+Logic                  2,122             1,154             1,155
+Mixed                  1,210             579               579
+Of which with SRAM     172               49                49
+All                    10,493            6,956             7,015
+All, final database    10,530            --                7,015
+=====================  ================  ================  ================
+
+The bus plan counts a buffer once for every bit behind it. By that count
+the SRAM write data carried 4.24 hold buffers a bit on the 256 weight-bank
+bits, 4.21 on the 61 grid estimate bits and 2.20 on the 64 grid sum bits
+in run 30, about 1,480 in all, against 7.78, 11.95 and 6.66 (about 3,150)
+in run 23. What remains is set by the macros' 50 ps input hold at FF: with
+a column at the register mean, a write path of about 100 um still needs
+about 50 ps more than its wire and buffers give, or three to four BUFx2 at
+FF, and the lower bounds of the windows (setup into the macros) keep the
+columns from coming earlier.
+
+5 Setup at SS
+=============
+
+Run 26 left setup at SS at +2.0 ps against run 23's +22.4 ps. Both were
+rebuilt to global route on one machine from clean checkouts (run 27 at
+``e913137``, which repeated run 26's global route to the digit, and run 28
+at ``45c5912``) and read pin by pin.
+
+The equalizer's branch, where run 26's worst path lay, was built the same
+in both: its 37 leaves arrived at 321.8 to 336.8 ps at SS on placement
+parasitics in each, to the tenth of a picosecond. The 41 ps between launch
+and capture on that path is the 5% OCV derate on 330 ps of insertion, not a
+change of the tree.
+
+The register tree had moved. The lane 1 column took its tap on
+``clk_regs`` 66 um away and the lane 3 column on ``clknet_1_1_0_clk_regs``,
+and their wires loaded the trunk of every register below it. The following
+lines give the clock path of the loader's ``complete_q`` register, run 28
+against run 27.
+
+.. code-block:: text
+
+   run 28  clkbuf_regs_0_clk/Y     1   4.2 fF  10.2 ps  222.9 ps
+           clkbuf_0_clk_regs/Y     2  16.4 fF  24.4 ps  247.5 ps
+           clkbuf_leaf_8_clk_regs  20 21.0 fF  45.1 ps  382.2 ps
+           complete_q/CLK                               385.9 ps
+   run 27  clkbuf_regs_0_clk/Y     2  15.8 fF  23.7 ps  226.4 ps
+           clkbuf_0_clk_regs/Y     2  16.4 fF  24.8 ps  258.2 ps
+           clkbuf_leaf_8_clk_regs  20 21.0 fF  45.4 ps  397.8 ps
+           complete_q/CLK                               401.4 ps
+
+Every leaf below ``clk_regs`` came 14 to 16 ps later, and the loader's
+control registers stood 34.2 ps after the port registers' mean. With the
+port margin of 25 ps at global route, their input paths from ``wgt_tlast``
+and ``wgt_tvalid`` took nine hold buffers, four from the clock tree stage
+and five from global route. The setup repair at global route had met its
+20 ps margin, and the hold repair after it then took those paths to
+-6.2 ps, because ``repair_timing -hold`` puts a buffer wherever setup stays
+positive unless it is given a setup margin of its own:
+
+.. code-block:: text
+
+   Startpoint: wgt_tlast (input port clocked by clk)
+   Endpoint: u_wgt_load.complete_q$_SDFF_PN0_
+                         518.0  903.0 ^ input external delay
+        1    1.9   20.2   31.9  938.9 ^ hold21187/Y (BUFx2_ASAP7_75t_R)
+        1    2.0   20.9   33.5  972.9 ^ hold17590/Y (BUFx2_ASAP7_75t_R)
+        ...
+        1    0.9   10.0   19.1 1260.1 ^ hold17669/Y (BUFx2_ASAP7_75t_SL)
+                                 -6.2   slack (VIOLATED)
+
+Three changes followed, all in the next run (``d84a117``):
+
+1. Each column is now tapped through a BUFx4 at the tap net's pin nearest
+   the column, which drives the wire to the column buffer. The tap net
+   carries one input pin instead of the wire.
+2. The hold repair at global route keeps the 20 ps setup margin, so that a
+   hold buffer never takes a path below what routing and the ECO need.
+   What it leaves is repaired by the ECO on extracted parasitics.
+3. The ECO's repair round repairs setup at SS to 20 ps on the extracted
+   parasitics, the release's 15 ps plus 5 ps for the nets that it routes
+   again, and its hold repair keeps the same margin. The second round at FF
+   alone stays the last repair.
+
+Run 29 took run 27's placed database through the new clock tree stage at
+eight threads and on at seven, and run 30 is the clean checkout of the same
+commit at eight. Both gave the same figures at every stage that both
+reached, as the following table shows for run 30 against run 27.
+
+================================  ==================  ==========
+Figure                            Run 27              Run 30
+================================  ==================  ==========
+Port-register spread, SS,         34.2 ps             23.4 ps
+before routing
+Hold buffers, clock tree stage    3,471               3,948
+Hold buffers, global route        3,052               2,671
+Setup at global route             -6.2 ps             +3.2 ps
+Setup after detailed route        +1.7 ps (run 26)    +14.7 ps
+Setup after the ECO, flow         +2.0 ps (run 26)    +22.2 ps
+Setup in sign-off, SS             +2.0 ps (run 26)    +22.2 ps
+================================  ==================  ==========
+
+The ECO's setup repair found one endpoint under its 20 ps margin and
+swapped one cell's threshold voltage. Its hold repair inserted 59 buffers,
+and the second round at FF found nothing to repair. Sign-off's worst setup
+path at SS is again in the equalizer
+(``u_staging.handoff_dmrs`` to ``u_equalizer.tree_i_q[17]``).
+
+
+6 What failed or went unchecked
 ===============================
 
-- Setup at SS is +2.0 ps, below the +15 ps asked. The worst path is inside
-  the equalizer (``u_equalizer.gain_i_q[3][10]`` to ``tree_i_q[20]``, +1.7
-  ps after detailed routing in the flow), with 41 ps of clock skew between
-  two leaves of the equalizer's branch. Its cause was not found.
-- At global route the weight port's input paths carried up to six hold
-  buffers and missed setup by 6.2 ps before routing, because the port
-  margin (25 ps) and the loader's port registers 34.8 ps after the port
-  mean both padded them.
-- The port-register spread before routing rose from 22.7 to 34.2 ps at SS,
-  within the 40 ps aim. The lane 3 column's tap on
-  ``clknet_1_1_0_clk_regs`` is the likely cause, not proved.
-- Lane 3's column landed 32 ps above its target, because its branch has no
-  tap between 241.6 and 289.5 ps within 80 um.
-- The grid gate's output slew is 162 ps at SS (an ICGx1 driving two column
-  wires), not a register clock pin.
-- ``make cts-clocks`` reported ``CLOCK TREE FAIL 2`` at TT in run 26, not
-  read further. The SS and FF SRAM windows passed with no pin outside.
-- No ``--record`` or ``--release`` run was made, and the latency, idle
-  power, bus plan and view results of run 26 were not read.
+- The SRAM-input hold buffers were not brought to a quarter of run 23's
+  in three attempts. Run 26 (column taps and class margins) left 299 and 91
+  mixed at global route, and run 30 (tap buffers and the setup margin of the
+  hold repair) 293 and 49, 31.6% of run 23's 927 and 172. Run 31 took run
+  30's clock tree database through global route with the SRAM margin cut
+  from 25 to 5 ps, since the ECO repairs the tail on extracted parasitics,
+  and left 240 and 48 (25.9%), above a quarter before its ECO adds any. By
+  the bus plan's count, which counts a buffer once for every bit behind it,
+  run 30 has about 1,480 against about 3,150 (47%). Most of the rest come
+  from the clock tree stage's hold repair on placement parasitics, and they
+  are set by the macros' 50 ps input hold at FF with the columns held by
+  their lower bounds (section 4).
+- After routing, lane 0's column lies up to 5.9 ps below the lower bound of
+  its window at SS. The windows are checked before routing only.
+- ``make cts-clocks-bad`` did not fail in run 30's own checks (section 1).
+- The idle power ratio rose from 10.47% to 11.10% at TT and from 13.62% to
+  14.07% at SS, within the 15% limit. Its cause was not looked for.
+- Run 26's ``make cts-clocks`` printed ``CLOCK TREE FAIL 2`` at TT. Run 27
+  repeated run 26 to the digit up to global route, and its
+  ``make cts-clocks`` passed at all three corners, so the message was not
+  seen again and its cause is not known.
+- The grid gate's output slew (162 ps at SS in run 26, an ICGx1 driving
+  two column wires) was not measured again in run 30. It drives no register
+  clock pin.
+- Before routing at SS, lane 3's column came 7.8 ps below its target and
+  the grid sum column 6.1 ps above it, by the clock script. The tree stage
+  measured lane 3 at 3.3 ps below, before the later columns, the reset
+  leaves and the repair moved the register mean, so its rule of at most
+  3 ps below the target holds only at the moment of tapping.
+- Run 28 ran at seven threads from global route on, so its figures are
+  close to run 23's, not equal to them, and it was not routed in detail.

@@ -9,9 +9,9 @@ It is one flat block in ASAP7 at 1.0625 GHz with 24 `fakeram_256x64` macros
 and four combining lanes, taken from RTL to a routed, filled layout, its GDS
 and its hand-off views by the project's own OpenROAD flow.
 
-![Routed layout of run 23](runs/layout.png)
+![Routed layout of run 30](runs/layout.png)
 
-The picture is the routed database of run 23 (`runs/runs.rst`), signal
+The picture is the routed database of run 30 (`runs/runs.rst`), signal
 layers M2 (light blue) to M7 (red) over the weight banks in four lane
 columns and the grid macros in the two back-end columns. The supply grid is
 left out of the picture. It is written by `make layout-image`, and the IR
@@ -20,67 +20,77 @@ drop map `runs/ir_drop.png` by `make ir-map` from the sign-off run's tables.
 ## Targets and results
 
 The table gives each target of the specification against its measured
-figure. Run 23 is `make signoff` from a clean checkout of `45c5912` (RTL
-`53bc042`), followed by `signoff run --record` on the same build. Timing is
-sign-off's, with extracted parasitics, 5% OCV and the uncertainties, in
-both modes at SS (0.63 V, 100 C), TT and FF. The SRAM has a typical-only
-view, so every slack that crosses a macro, the macro power and the IR drop
-are estimates. The records are `runs/closure.rst` and `runs/signoff.csv`.
+figure. Run 30 is `make signoff` from a clean checkout of `d84a117` (RTL
+`53bc042`), followed by `signoff run --record` on the same build, which gave
+SIGNOFF PASS. Timing is sign-off's, with extracted parasitics, 5% OCV and
+the uncertainties, in both modes at SS (0.63 V, 100 C), TT and FF. The SRAM
+has a typical-only view, so every slack that crosses a macro, the macro
+power and the IR drop are estimates. The records are
+`runs/sram_clocks.rst` and `runs/signoff.csv`. Run 30 is the only
+clean-checkout run of its flow, so each figure is that run's. Detailed
+routing does not repeat exactly across machines: release 1.0's flow gave
++22.4 ps (run 23) and +18.1 ps (run 24) of setup at SS on two machines.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Core clock `clk`, setup | 941 ps, closes at SS with OCV | +22.4 ps at SS, +143.4 ps at TT, +189.6 ps at FF | `45c5912`, run 23 |
-| Fabric clock `hclk`, setup | 2 ns | met in sign-off; +369.6 ps at SS in the flow after the ECO | `45c5912`, run 23 |
-| Shift mode, setup | 10 ns | +628.2 ps at SS | `45c5912`, run 23 |
-| Hold | closes at SS and FF | +15.3 ps at SS, +13.5 ps at TT, +6.0 ps at FF, both modes | `45c5912`, run 23 |
-| Port registers against the mean `clk` arrival | 5% of the period (47 ps) at every corner | 23.1 ps at SS, 25.7 ps at TT, 27.2 ps at FF (351 registers); `hclk` 4.2 ps at SS | `45c5912`, run 23 |
-| Clock pin slew at TT | 60 ps | 39.4 ps, worst of 5,877 pins | `45c5912`, run 23 |
-| Insertion delay and skew of `clk` | reported | 339.6 ps mean (299.0 to 411.8) and 112.9 ps of skew at SS, 204.2 ps (176.4 to 254.3) at FF; macros 367.7 to 482.9 ps at SS; `hclk` 137.4 ps at SS (`make clock-tree`) | `45c5912`, run 23 |
-| Global-route overflow | none | 0 | `45c5912`, run 23 |
-| Router markers, DRC, LVS | none | 0 markers; `routing`, `drc` and `lvs` pass | `45c5912`, run 23 |
-| Signals on M1 to M7 only | M8 and M9 for power | `routing` passes with `top_layer = M7` | `45c5912`, run 23 |
-| Static IR drop | at most 3% per rail | 1.29% on VDD (9.06 mV), 1.27% on VSS (8.87 mV), worst macro `u_wgt_store.u_wbank_l2_s0_b0.u_ram` | `45c5912`, run 23 |
-| Starting utilization | 48% | 48.0% at the first synthesis; 48.3% at synthesis of the final RTL, 52.6% routed | `45c5912`, run 23 |
-| Outline | about 2.5:1, frozen at RTL freeze | die 351.378 x 144.720 um (50,851 um2, limit 50,852), core 347.058 x 140.400 um | `45c5912`, run 23 |
-| Cells | about 50,000, at most 100,000 | 53,033 synthesized (50,798 without buffers and ties), 68,834 routed | `45c5912`, run 23 |
-| SLVT share | at most 32% of cells | 5.6% | `45c5912`, run 23 |
-| Lanes | 2 to 4 | 4 (`FIGURE lanes`) | `45c5912`, run 23 |
-| Cycles per subcarrier x lanes | at most 64 | 16 x 4 = 64 | `45c5912`, run 23 |
-| Subcarrier rate | 66 M/s | 66.4 M/s (1000 / (16 x 0.941)) | `45c5912`, run 23 |
-| Lane accumulator | one cycle | one cycle by construction, timed in the single-cycle setup check | `45c5912`, run 23 |
-| Last antenna sample to RB sum | at most 14 cycles | 13 for layer 3 (10 to 13 for layers 0 to 3), on every one of 384 counted subcarriers, in netlist simulation of the final netlist (`make latency`) | `45c5912`, run 23 |
-| Weight bank address to lane operand | at most 4 cycles | 3 from the address register, 2 from the bank's capture (`make latency`) | `45c5912`, run 23 |
-| Idle to full-load standard-cell power | at most 15% | 10.47% at TT (2.87 of 27.45 mW), 13.62% at SS; final netlist with its SPEF, disarmed window of 6,145 cycles (4 symbol times) against the workload's 11,188, macros left out (`make idle-power`) | `45c5912`, run 23 |
-| Power on the workload | reported | 186.7 mW at TT, of which 169.9 mW in the macros (estimate) | `45c5912`, run 23 |
-| Scan | full scan, 9 chains | 5,869 scan flip-flops in 9 chains (707, 706 x 7, 220), shifted through the final netlist in Icarus (`make scan-shift`) | `45c5912`, run 23 |
-| Control outputs after reset | none unknown in a four-state run | none unknown (`make four-state`) | `45c5912`, run 23 |
-| Testbench on RTL and netlists | every run passes | 15 of 15 runs on the RTL; `gatesim` 22 of 22 on the synthesized and final netlists | `45c5912`, run 23 |
-| Equivalence and RTL comparison | proved | `equiv` and `rtl` pass; 3 of 19,482 points of `rtl` rest on random cycles | `45c5912`, run 23 |
-| Crossings | every crossing listed and of its scheme | `crossings` passes | `45c5912`, run 23 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `45c5912`, run 23 |
-| Coverage | 90% of lines and branches | 100%, with 2 of 576 points of one saturation branch left out for their reason | `45c5912`, run 23 |
-| Hand-off views | built and checked | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC of `func` and `shift`; `make views-check` passes: LEF pins and M1 to M7 obstructions equal the layout, Liberty pins and arcs equal the netlist, figures within 2.0 ps of STA without derate (at most 0.84 ps off), netlist links, both SDC read with no unmatched name | `45c5912`, run 23 |
+| Core clock `clk`, setup | 941 ps, closes at SS with OCV | +22.2 ps at SS, +121.4 ps at TT, +171.3 ps at FF | `d84a117`, run 30 |
+| Fabric clock `hclk`, setup | 2 ns | met in sign-off; +387.3 ps at SS in the flow after the ECO | `d84a117`, run 30 |
+| Shift mode, setup | 10 ns | +629.3 ps at SS | `d84a117`, run 30 |
+| Hold | closes at SS and FF | +18.3 ps at SS, +12.0 ps at TT, +10.0 ps at FF, both modes | `d84a117`, run 30 |
+| Port registers against the mean `clk` arrival | 5% of the period (47 ps) at every corner | 23.6 ps at SS, 26.3 ps at TT, 27.7 ps at FF (351 registers); `hclk` 3.7 ps at SS | `d84a117`, run 30 |
+| Clock pin slew at TT | 60 ps | 49.0 ps, worst of 5,877 pins | `d84a117`, run 30 |
+| Insertion delay and skew of `clk` | reported | 336.7 ps mean (297.9 to 380.2) and 82.3 ps of skew at SS, 201.7 ps (175.6 to 238.4) at FF; macros 308.8 to 353.2 ps at SS; `hclk` 136.7 ps at SS (`make clock-tree`) | `d84a117`, run 30 |
+| SRAM clock arrivals | inside each column's window before routing (specification, section 10.5) | every SRAM clock pin inside its window at SS and FF (`make cts-clocks`) | `d84a117`, run 30 |
+| Global-route overflow | none | 0 | `d84a117`, run 30 |
+| Router markers, DRC, LVS | none | 0 markers; `routing`, `drc` and `lvs` pass | `d84a117`, run 30 |
+| Signals on M1 to M7 only | M8 and M9 for power | `routing` passes with `top_layer = M7` | `d84a117`, run 30 |
+| Static IR drop | at most 3% per rail | 1.29% on VDD (9.06 mV), 1.27% on VSS (8.87 mV), worst macro `u_wgt_store.u_wbank_l2_s0_b0.u_ram` | `d84a117`, run 30 |
+| Starting utilization | 48% | 48.0% at the first synthesis; 48.3% at synthesis of the final RTL, 52.0% routed | `d84a117`, run 30 |
+| Outline | about 2.5:1, frozen at RTL freeze | die 351.378 x 144.720 um (50,851 um2, limit 50,852), core 347.058 x 140.400 um | `d84a117`, run 30 |
+| Cells | about 50,000, at most 100,000 | 53,033 synthesized (50,798 without buffers and ties), 65,333 routed | `d84a117`, run 30 |
+| SLVT share | at most 32% of cells | 5.4% | `d84a117`, run 30 |
+| Lanes | 2 to 4 | 4 (`FIGURE lanes`) | `d84a117`, run 30 |
+| Cycles per subcarrier x lanes | at most 64 | 16 x 4 = 64 | `d84a117`, run 30 |
+| Subcarrier rate | 66 M/s | 66.4 M/s (1000 / (16 x 0.941)) | `d84a117`, run 30 |
+| Lane accumulator | one cycle | one cycle by construction, timed in the single-cycle setup check | `d84a117`, run 30 |
+| Last antenna sample to RB sum | at most 14 cycles | 13 for layer 3 (10 to 13 for layers 0 to 3), on every one of 384 counted subcarriers, in netlist simulation of the final netlist (`make latency`) | `d84a117`, run 30 |
+| Weight bank address to lane operand | at most 4 cycles | 3 from the address register, 2 from the bank's capture (`make latency`) | `d84a117`, run 30 |
+| Idle to full-load standard-cell power | at most 15% | 11.10% at TT (3.02 of 27.18 mW), 14.07% at SS; final netlist with its SPEF, disarmed window of 6,145 cycles (4 symbol times) against the load window's 11,188, macros left out (`make idle-power`) | `d84a117`, run 30 |
+| Power on the workload | reported | 186.6 mW at TT, averaged over the whole workload run (19,052 ns, `test=workload`), of which 169.9 mW in the macros (estimate); not comparable with the load window's standard-cell figure | `d84a117`, run 30 |
+| Scan | full scan, 9 chains | 5,869 scan flip-flops in 9 chains (707, 706 x 7, 220), shifted through the final netlist in Icarus (`make scan-shift`) | `d84a117`, run 30 |
+| Control outputs after reset | none unknown in a four-state run | none unknown (`make four-state`) | `d84a117`, run 30 |
+| Testbench on RTL and netlists | every run passes | `bench` 15 of 15 items on the RTL; `gatesim` 22 of 22 on the synthesized and final netlists | `d84a117`, run 30 |
+| Equivalence and RTL comparison | proved | `equiv` and `rtl` pass; 3 of 19,482 points of `rtl` rest on random cycles | `d84a117`, run 30 |
+| Crossings | every crossing listed and of its scheme | `crossings` passes | `d84a117`, run 30 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `d84a117`, run 30 |
+| Coverage | 90% of lines and branches | 100%, with 2 of 576 points of one saturation branch left out for their reason | `d84a117`, run 30 |
+| Hand-off views | built and checked | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC of `func` and `shift`; `make views-check` passes: LEF pins and M1 to M7 obstructions equal the layout, Liberty pins and arcs equal the netlist, figures within 2.0 ps of STA without derate (at most 0.80 ps off), netlist links, both SDC read with no unmatched name | `d84a117`, run 30 |
 
 ## Status
 
-Run 26 (`12c014a`, record `runs/sram_clocks.rst`) moves the SRAM clocks into windows of their own and repairs hold with a margin per endpoint class. Its sign-off run passed every check but `record`, and setup at SS fell to +2.0 ps, so it is not signed off, and both items stand in `signoff/pending`. The figures below and release 1.0 remain those of run 23.
-
-Release 1.0 is signed off. The machine's `signoff` command is the
-sign-off, and run 23 gave SIGNOFF PASS at `mottramite_evm` with
-`signoff/pending` empty:
+Run 30 is signed off. The machine's `signoff` command is the sign-off, and
+`signoff run --record` on run 30's build gave SIGNOFF PASS at
+`mottramite_evm` with `signoff/pending` empty:
 
     SIGNOFF PASS mottramite_evm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The first sign-off run of `make signoff` failed only `record`, because the
-figures had moved from those recorded for run 13, and the run with
-`--record` renewed `runs/signoff.csv`. Frozen, rebuilt, levels and faults
-have nothing to judge here (no frozen database, no committed views, no
-hardened block, no project fault), and the kit has no antenna rules. All the
-project's own scripts of `make own-checks` passed on run 23, each also
-failing on its bad input: four-state run, scan shift through all 9 chains,
-clock figures before and after routing, both latencies, idle power ratio,
-bus plan, port paths, view checks, IR drop map, and floorplan and chain
-check.
+The sign-off run inside `make signoff` failed only `record`, because the
+standard-cell area had fallen by more than 2% from run 23's recorded
+8,572.2 um2 to 8,316.2 um2, and the run with `--record` renewed
+`runs/signoff.csv`. Frozen, rebuilt, levels and faults have nothing to judge
+here (no frozen database, no committed views, no hardened block, no project
+fault), and the kit has no antenna rules.
+
+Every script of `make own-checks` passed on run 30 but one: the failing
+case of the SRAM clock check (`make cts-clocks-bad`) did not fail, because
+its eight extra buffers put the grid sum column at +259.7 ps, inside that
+column's window. The case now uses twelve buffers, and `make cts-clocks` and
+`make cts-clocks-bad` were run again on run 30's database with the new case
+and windows and passed, the bad case at +333.9 ps. The other scripts each
+passed and failed on their bad input: four-state run, scan shift through all
+9 chains, clock figures before and after routing, both latencies, idle power
+ratio, bus plan, port paths, view checks, IR drop map, floorplan and chain
+check, hold buffers by class and the hold margin comparison.
 
 Four mutants survive, within the bars. None can be caught at the ports: bit
 34 of the error-energy carry-save sum is constant 1 (proved with Yosys
@@ -90,15 +100,24 @@ operand pairs on a model of the tree), the reference-store enable in the
 drain state differs only where no beat enters (argued from the control's
 transitions, not proved), and a clock gate's test pin changes power only.
 
-The following are known weaknesses, each recorded in `runs/closure.rst`:
+The following are open, each recorded in `runs/sram_clocks.rst`:
 
-- The grid macros are clocked 144 to 160 ps after the mean `clk` register
-  arrival at SS, behind the grid store's gated branch. The cause of that
-  branch's lateness was not found, and its cost is hold buffers on the grid
-  write data.
-- Global route repairs hold with a 20 ps margin and inserts about 4,000 hold
-  buffers, most of them on SRAM inputs.
-- The Liberty views carry no OCV derate, which at SS is up to about 39 ps
+- The SRAM-input hold buffers were not brought to a quarter of run 23's
+  (927, and 172 shared with other endpoints, at global route) in three
+  attempts: runs 26 and 30 left 299 and 293 (31.6%), and run 31, with the
+  SRAM hold margin at global route cut from 25 to 5 ps on run 30's clock
+  tree, left 240 (25.9%) before its ECO. By the bus plan's count of buffers
+  a bit, run 30 has about 1,480 against about 3,150 (47%). The macros' 50 ps
+  input hold at FF sets most of what remains, since the windows' lower
+  bounds keep the columns from coming earlier.
+- The idle power ratio rose from 10.47% to 11.10% at TT (14.07% at SS),
+  within the 15% limit, and its cause was not looked for.
+- After routing, lane 0's SRAM column lies up to 5.9 ps below the lower
+  bound of its window at SS. The windows are checked before routing.
+
+The following are known weaknesses:
+
+- The Liberty views carry no OCV derate, which at SS is up to about 37 ps
   on a port path (`doc/integration.rst`).
 - The idle power ratio rests on zero-delay activity, so glitch power is left
   out.
@@ -106,9 +125,9 @@ The following are known weaknesses, each recorded in `runs/closure.rst`:
   on the machine of run 23, above the aim of 20 minutes. On that machine
   every flow stage took about twice as long as on the machine of runs 4 to
   22, where CI took 12 min 53 s (run 4).
-- Detailed routing did not repeat exactly: runs 21 and 23, on two machines
-  at eight threads, agree up to global route and differ by 4.1 ps of setup
-  after detailed routing.
+- Detailed routing does not repeat exactly across machines: release 1.0's
+  flow gave +22.4 ps (run 23) and +18.1 ps (run 24) of setup at SS from
+  clean checkouts at eight threads on two machines.
 
 This is one flat level with no hardened partition, so no flat timing across
 a hierarchy applies.
