@@ -29,6 +29,10 @@ the recorded figure:
    N/A   record       21 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS mottramite_evm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+``signoff run --release`` on commit ``ce37aea``, which holds run 30's
+record, gave SIGNOFF PASS with 29 checks passed, and release 1.1 is that
+commit.
+
 Every script of ``make own-checks`` passed on run 30 but the failing case
 of the SRAM clock check: eight extra buffers put the grid sum column at
 +259.7 ps, inside its window (+267 ps then), so ``make cts-clocks-bad`` did

@@ -68,9 +68,9 @@ routing does not repeat exactly across machines: release 1.0's flow gave
 
 ## Status
 
-Run 30 is signed off. The machine's `signoff` command is the sign-off, and
-`signoff run --record` on run 30's build gave SIGNOFF PASS at
-`mottramite_evm` with `signoff/pending` empty:
+Run 30 is signed off and is release 1.1. The machine's `signoff` command is
+the sign-off, and `signoff run --record` on run 30's build gave SIGNOFF PASS
+at `mottramite_evm` with `signoff/pending` empty:
 
     SIGNOFF PASS mottramite_evm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -134,6 +134,19 @@ a hierarchy applies.
 
 ## Release
 
+Release 1.1 of `mottramite_evm` is commit `ce37aea`, which holds the RTL of
+`53bc042` and the flow of `d84a117` and quotes the figures of run 30. It
+moves the SRAM clocks into windows of their own, repairs hold with a margin
+for each endpoint class, and keeps function, outline and sign-off bars.
+`signoff run signoff/mottramite_evm.toml --release` on a checkout of
+`ce37aea` with run 30's build gave:
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1 leaves the SRAM-input hold buffers above a quarter of release
+1.0's, as the open list above gives.
+
 Release 1.0 of `mottramite_evm` is commit `3bad89c`, which holds the RTL of
 `53bc042` and the flow of `45c5912` and quotes the figures of run 23.
 `signoff run signoff/mottramite_evm.toml --release` on a checkout of
@@ -142,7 +155,7 @@ Release 1.0 of `mottramite_evm` is commit `3bad89c`, which holds the RTL of
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The release builds from its own checkout with `make signoff`.
+Each release builds from its own checkout with `make signoff`.
 
 ## Layout of the repository
 
