@@ -88,8 +88,8 @@ Run    RTL                     Flow                Stage       WNS clk    TNS   
                                                    sign-off
 30     ``53bc042``             ``d84a117``         ECO, GDS,   +22.2      0.0        +10.0      0           0    8,316          52.0    5.4    ``sram_clocks.rst``
                                                    sign-off
-31     ``53bc042``             ``d84a117``,        global      +1.4       0.0        +5.3       0           --   8,287          52.0    5.4    ``sram_clocks.rst``
-                               SRAM margin 5       route
+31     ``53bc042``             ``d84a117``,        ECO         +22.0      0.0        +10.1      0           0    8,296          52.0    5.4    ``sram_clocks.rst``
+                               SRAM margin 5       rounds
 =====  ======================  ==================  ==========  =========  =========  =========  ==========  ===  =============  ======  =====  ===========================
 
 Run 4 is ``bash .ci/run`` on a clean checkout of ``fa8bebd`` with an empty
@@ -155,9 +155,11 @@ figures at every stage, and their setup, TNS and hold are sign-off's, with
 hold at FF, its worst corner. The flow of run 30 took 1 h 40 min from
 synthesis to the final database, and each sign-off run 20 to 25 minutes.
 Run 31 took run 29's clock tree database, which equals run 30's, through
-global route at seven threads with the SRAM hold margin at global route
+the ECO rounds at seven threads with the SRAM hold margin at global route
 cut from 25 to 5 ps in a working tree, as a third attempt at the SRAM-input
-hold buffers. Its figures are the flow's at global route.
+hold buffers. Its figures are the flow's after the ECO rounds, with hold at
+FF, and it had no sign-off run. Its global route gave +1.4 ps of setup and
+its detailed route -7.2 ps of hold, which the ECO repaired.
 
 2 Current layout
 ================

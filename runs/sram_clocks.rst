@@ -349,9 +349,12 @@ path at SS is again in the equalizer
   in three attempts. Run 26 (column taps and class margins) left 299 and 91
   mixed at global route, and run 30 (tap buffers and the setup margin of the
   hold repair) 293 and 49, 31.6% of run 23's 927 and 172. Run 31 took run
-  30's clock tree database through global route with the SRAM margin cut
-  from 25 to 5 ps, since the ECO repairs the tail on extracted parasitics,
-  and left 240 and 48 (25.9%), above a quarter before its ECO adds any. By
+  30's clock tree database through the ECO rounds with the SRAM margin cut
+  from 25 to 5 ps, since the ECO repairs the tail on extracted parasitics.
+  It left 240 and 48 at global route (25.9%), and its ECO put its 120 hold
+  buffers on other classes, so 240 and 48 remained, just above a quarter
+  (232). Its setup after the ECO was +22.0 ps in the flow, with no sign-off
+  run. By
   the bus plan's count, which counts a buffer once for every bit behind it,
   run 30 has about 1,480 against about 3,150 (47%). Most of the rest come
   from the clock tree stage's hold repair on placement parasitics, and they

@@ -106,7 +106,8 @@ The following are open, each recorded in `runs/sram_clocks.rst`:
   (927, and 172 shared with other endpoints, at global route) in three
   attempts: runs 26 and 30 left 299 and 293 (31.6%), and run 31, with the
   SRAM hold margin at global route cut from 25 to 5 ps on run 30's clock
-  tree, left 240 (25.9%) before its ECO. By the bus plan's count of buffers
+  tree, left 240 (25.9%, against a quarter at 232) after its ECO rounds,
+  with no sign-off run. By the bus plan's count of buffers
   a bit, run 30 has about 1,480 against about 3,150 (47%). The macros' 50 ps
   input hold at FF sets most of what remains, since the windows' lower
   bounds keep the columns from coming earlier.
