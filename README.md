@@ -123,9 +123,9 @@ The following are known weaknesses:
 - The idle power ratio rests on zero-delay activity, so glitch power is left
   out.
 - `bash .ci/run` passed on a clean checkout of `2d63135` in 27.5 minutes
-  on the machine of run 23, above the aim of 20 minutes. On that machine
-  every flow stage took about twice as long as on the machine of runs 4 to
-  22, where CI took 12 min 53 s (run 4).
+  on the machine of run 23, above the aim of 20 minutes, and on a clean
+  checkout of `f1428c6` with an empty home folder in 15 min 50 s on the
+  machine of run 30. CI time follows the machine.
 - Detailed routing does not repeat exactly across machines: release 1.0's
   flow gave +22.4 ps (run 23) and +18.1 ps (run 24) of setup at SS from
   clean checkouts at eight threads on two machines.
