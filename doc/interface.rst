@@ -199,6 +199,7 @@ Offset   Name                Access  Reset        Function
 0x000    ID                  RO      0x4D455604   Block code; bits [7:0] give ``LANES``
 0x004    CTRL                WO      0            Commands, one bit a write, reads 0
 0x008    CONFIG              RW      0            [3:0] YSHIFT
+                                                  [7:4] LAYER_DISABLE, bit 4 + L for layer L
 0x00C    CORR_THRESHOLD      RW      0x00000001   [15:0] correlation threshold
 0x010    ENERGY_THRESHOLD    RW      0x00000001   [19:0] reference energy threshold
 0x014    STATUS              RO      0            Core state, see 6.3
@@ -316,6 +317,51 @@ sum        [63:32]      Reference energy
 An invalid RB has bit 63 set and every other bit 0. Software forms the EVM of
 an RB and layer as the square root of error energy over reference energy.
 
+6.5 Layer disable
+-----------------
+
+LAYER_DISABLE (CONFIG bits [7:4]) takes layers out of the results while the
+block is armed. Setting bit 4 + L disables layer L. The field shares byte
+lane 0 with YSHIFT, so a write of that lane sets both, and CONFIG reads
+0x000000FF after a write of all ones. ARM copies the field into the core
+together with YSHIFT and the thresholds, through the same held words and
+handshake, and the core keeps its copy until it has disarmed. A CONFIG write
+while armed therefore takes effect at the next ARM.
+
+While armed, the estimate and sum words of a disabled layer get no write and
+keep their values, and host reads return those values. The layer raises
+neither RB_INVALID nor SATURATED. This includes a layer whose reference is all
+zero, which would otherwise make every RB invalid. Everything else stays as
+with the layer enabled, cycle for cycle:
+
+* ``obs_tready`` and ``ref_tready``;
+* pairing and the alignment check;
+* the divider's schedule, which still covers every layer;
+* the end of a drain and of a disarm;
+* the words and latencies of the other layers;
+* host grid reads and their wait states.
+
+Events of the enabled layers are raised in the same core cycles as with every
+layer enabled. They can reach EVENTS earlier, because the event handshake of section 6.3 is no
+longer taken by the disabled layers' events. With all four layers disabled
+the block still pairs, processes and drains symbols as usual, writes no
+estimate or sum word, and raises neither RB_INVALID nor SATURATED. ALIGN_ERROR
+and the other events are not affected. CLEAR ignores the field and writes zero
+to every word of every layer.
+
+A fabric reset alone returns the field to 0 and acts as a DISARM
+(section 7.3). The core keeps its copy until that disarm completes, so layers
+that were disabled at ARM stay unwritten through the drain, and the next ARM
+takes the reset value 0 unless CONFIG is written first. A core reset alone
+disarms at once (section 9), and the next ARM takes the field as CONFIG holds
+it.
+
+In release 1.1, CONFIG bits [7:4] read 0 and ignore writes. Software of
+release 1.1 writes YSHIFT alone, with bits [7:4] at 0, and so keeps every
+layer enabled. With LAYER_DISABLE at 0, as after a fabric reset, the block
+behaves exactly as release 1.1. A core reset alone leaves CONFIG as it is. The only difference that such
+software can see is that bits [7:4] read back as written.
+
 7 Symbol control
 ================
 
@@ -382,6 +428,9 @@ CLEAR and a grid read                                  The order is free: the re
                                                        word or zero
 CLEAR while armed                                      Deferred until the disarm completes
 ARM while a clear runs                                 Deferred until the clear completes
+CONFIG write while an ARM is crossing or deferred      The ARM takes CONFIG as it stood when the ARM's
+                                                       CTRL write completed. The later write takes
+                                                       effect at the next ARM
 Event and the EVENTS write that clears it              The event stays set
 A stream beat in the first cycle after reset ends      Accepted and handled as any beat: discarded,
                                                        since the block is disarmed

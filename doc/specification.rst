@@ -688,3 +688,50 @@ The self-checking testbench in ``tb/`` is written from this specification and
 checked against the model. Its workload run keeps every source valid and
 prints ``FIGURE subcarrier_cycles`` and ``FIGURE lanes``, with a disarmed and
 an armed window for the idle and full-load activity.
+
+13 Layer disable
+================
+
+13.1 Registers and gating
+-------------------------
+
+LAYER_DISABLE stops chosen layers from writing the grid and from raising
+RB_INVALID and SATURATED while armed. Its behaviour at the ports and registers
+is given in the interface document, section 6.5. The field follows the path of
+YSHIFT. It is a register of ``evm_regs`` in the ``hclk`` domain. ``evm_cdc``
+loads a held word from it when ARM is issued, which crosses as qualified data
+with the other held words (section 8), and copies that word into its core copy
+on ``clk`` at the ARM toggle. ``evm_ctrl`` takes the armed copy when ARM is
+accepted and keeps it until the disarm completes. The armed copy runs on the
+free clock of the control, because the gated clocks of the divider and the
+error unit are still stopped when ARM is accepted.
+
+The armed copy gates each layer's estimate write enable in ``evm_divider``,
+its sum write enable in ``evm_error``, and its RB_INVALID and SATURATED event
+terms. Every gate stands ahead of a register, never after the last register
+before a macro pin, so the paths into the grid macros and the SRAM clock
+windows of section 10.5 stay as they are. The divider's busy term and the
+error unit's drain term keep reading the ungated strobes, so that no
+handshake, gain wait or disarm moves by a cycle. The grid store takes both
+strobes. The ungated one requests the access and raises the macro's chip
+enable with its address, and the gated one sets the write enable. A disabled
+layer's macro therefore sees the same access cycles as in release 1.1 with
+its write enable low, so its read data and the host read arbitration behave
+as in release 1.1.
+
+13.2 Release 1.2
+----------------
+
+Release 1.2 is release 1.1 with the layer disable added, made as a functional
+ECO on release 1.1's routed database. The RTL, constraints and flow of release
+1.1 are unchanged, and the ECO keeps release 1.1's ports, pins, outline and
+placement, apart from the filler cells. It adds 16 register bits for the
+field and its copies (``u_regs`` ``register_layer_disable``, ``u_cdc``
+``layer_disable_hold_q`` and ``config_layer_disable``, ``u_ctrl``
+``core_layer_disable``), eight gated copies of the write strobes
+(``u_divider`` ``estimate_write_enable``, ``u_error`` ``sum_write_enable``),
+and one register (``u_error`` ``saturated_enable``) that marks a written word
+of an enabled layer. SATURATED is the released saturation register ANDed with
+that mark, ahead of the event register of the crossing, and RB_INVALID is
+gated at the divider's event register. With LAYER_DISABLE at 0, release 1.2
+behaves as release 1.1 cycle for cycle.
