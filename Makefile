@@ -16,6 +16,7 @@ SIGNOFF    ?= signoff
 all: place
 
 include flow/flow.mk
+include eco/eco1/eco1.mk
 
 # ---------------------------------------------------------------- verification
 
@@ -194,14 +195,16 @@ ir-map-bad: $(BUILD_DIR)/final.odb
 
 # ---------------------------------------------------------------- sign-off
 
-# Every result from the sources to GDS and the hand-off views, the whole
-# sign-off run, then the project's own scripts. A failing script does not
-# stop the others.
-signoff: views
+# Every result from the sources to GDS and the hand-off views, release and
+# ECO, the whole sign-off run of each, then the project's own scripts on
+# each. A failing run or script does not stop the others.
+signoff: views eco1
 	mkdir -p build/signoff
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/$(TOP) > build/signoff/$(TOP).log 2>&1; \
 	  status=$$?; tail -n 60 build/signoff/$(TOP).log; \
-	  $(MAKE) -k own-checks && exit $$status
+	  $(MAKE) -k own-checks || status=1; \
+	  $(MAKE) -k eco1-signoff || status=1; \
+	  exit $$status
 
 own-checks: four-state four-state-bad scan-shift scan-shift-bad clock-tree clock-tree-bad \
             latency latency-bad idle-power idle-power-bad bus-plan bus-plan-bad port-paths views-check views-check-bad ir-map ir-map-bad check-floorplan check-floorplan-bad \

@@ -22,10 +22,15 @@ one in the clock structure (R21). The SRAM clock schedule of release 1.1
 reader who had only the requirements and those two sections (R24 to R29),
 and again, with the tap buffer of the column wires, by a new reader
 (R30 to R34).
+The layer disable of release 1.2, an ECO on release 1.1, was read in the
+same way, first as a plan (R35 to R39) and then by a new reader who had only
+the requirements, the specification and the ECO's plan (R40 to R48).
 The last column names the
 testbench run (by its plusargs) or the flow run that covers the fault. Each
-testbench run named there passed on the final RTL (``53bc042``) in the
-sign-off runs of runs 23 and 30, on the RTL and on both netlists.
+testbench run named for R1 to R34 passed on the final RTL of release 1.1
+(``53bc042``) in the sign-off runs of runs 23 and 30, on the RTL and on both
+netlists. Those named for R35 to R48 ran on the patched RTL and the ECO's
+netlists in the sign-off run of the ECO, whose record is in ``runs/eco1.rst``.
 
 2 Findings
 ==========
@@ -325,3 +330,119 @@ the covering test or run.
      - Minor
      - The FF lower bound is now -100 ps, which leaves that reader 35.9 ps.
      - SRAM windows in ``make cts-clocks`` of run 30
+   * - R35
+     - An active-high enable in CONFIG with reset 0xF turned every layer off
+       for software that writes YSHIFT alone, and no sum of the workload
+       matched.
+     - Serious
+     - The field is LAYER_DISABLE, reset 0, so a write of YSHIFT alone keeps
+       every layer on. The one changed expectation of the release testbench
+       is the CONFIG width read (0xFF).
+     - Every release test and ``test=layers`` on the patched RTL and both
+       ECO netlists
+   * - R36
+     - An armed copy hung on the divider's gated clock, closed while
+       disarmed, got no edge when ARM was accepted and kept its reset value.
+     - Serious
+     - Each new register is clocked as the patched netlist clocks it, from a
+       leaf net of its sibling register's clock.
+     - ``equiv`` and ``test=layers`` on the ECO netlist
+   * - R37
+     - The ECO rounds could not legalize on a filled database without moving
+       release cells, and timing repair may remove release buffers.
+     - Serious
+     - Filler out before the edit and back after the repair, release cells
+       ``dont_touch`` and locked, no buffer removal.
+     - ``frozen`` and the goals cells_moved, cells_removed and cells_added
+   * - R38
+     - A write strobe gated at its own register moved ``obs_tready`` and the
+       end of a disarm by a cycle, because busy and drain read it.
+     - Minor
+     - The released strobes stay ungated and keep feeding busy, drain, chip
+       enable and address; gated copies drive only the write enables.
+     - ``test=layers`` (handshakes compared with layers on and off)
+   * - R39
+     - A chain insertion after a synchronizer's first stage failed the
+       crossing check.
+     - Minor
+     - Each new register follows its sibling, which is never a
+       synchronizer's first stage, and the edit stops if it would.
+     - ``crossings`` and the scan shift of the ECO netlist
+   * - R40
+     - A gate at the grid's merged write enable, qualified by the armed
+       copy, also stopped CLEAR's writes to a disabled layer, and CLEAR_DONE
+       rose over the old capture's words.
+     - Serious
+     - Only the divider's estimate write and the error unit's sum write are
+       gated, ahead of the grid. The grid's enable is CLEAR's write or a
+       gated write, so CLEAR and host reads pass unchanged.
+     - ``test=layers`` (CLEAR after a capture with a disabled layer, and an
+       ARM deferred behind CLEAR)
+   * - R41
+     - The plan counted 16 new registers, but the ungated strobes that busy
+       and drain read need a gated copy beside each of them, 9 more.
+     - Serious
+     - The specification lists all 25 new registers with their module,
+       clock, reset and synthesized name (four estimate and four sum write
+       enables, and the saturation enable, besides the 16).
+     - ``equiv`` on the ECO netlist, and the edit's name check against
+       synthesis of the patched RTL
+   * - R42
+     - A cycle-for-cycle comparison with every layer enabled cannot show a
+       handshake that a disabled layer moves.
+     - Serious
+     - One stimulus runs with LAYER_DISABLE at 0, 8, 1, E and F, and the
+       stream handshakes, the cycle of each enabled layer's writes, DISARMED
+       and the interrupt are compared with the run at 0.
+     - ``test=layers``
+   * - R43
+     - The reset and load rules of the new registers were not given, and
+       "after every reset" was false for a core reset alone, after which the
+       next ARM takes CONFIG as the fabric kept it.
+     - Minor
+     - The specification gives each register's reset and load condition,
+       and the interface says that a core reset alone leaves CONFIG.
+     - ``test=layers`` (fabric reset alone and core reset alone while armed,
+       CONFIG written inside the ARM crossing and while armed). Both resets
+       together while armed and a fabric reset in each ``hclk`` cycle of
+       the ARM handshake are not tested.
+   * - R44
+     - New cells in the pin channels can make the router reroute release
+       nets, including SRAM input nets whose hold is tight at FF, while
+       release cells may not be repaired.
+     - Minor
+     - The edit removes only the wires of changed nets and of the nets of
+       the release cells that abut a new cell. The new registers take a leaf
+       of their sibling's own clock net, and no clock net is rerouted.
+     - Hold at FF and the SRAM windows at SS and FF on the ECO database
+       (sign-off and ``make eco1-clock-tree``), nets_rerouted in ``frozen``
+   * - R45
+     - A register put at a chain's end becomes a port register outside the
+       clock spread that the chain ends are held to.
+     - Minor
+     - Each new register goes directly after its sibling, which is never
+       the last register of a chain.
+     - Scan shift of the ECO netlist through all nine chains
+   * - R46
+     - The filler exception was ambiguous, and removing tap cells or
+       counting refill as added cells would break the frozen goals.
+     - Minor
+     - Only the kit's FILLER masters are removed and excepted, by name
+       pattern, and tap cells stay.
+     - ``frozen`` with its goals
+   * - R47
+     - The new hold word's crossing had no constraint, and "setup slack"
+       at a gate point had no threshold.
+     - Minor
+     - The clock-pair maximum delay of the release constraints covers the
+       new hold word by clock, with no change. Every gate point had at least
+       67 ps at SS in release 1.1's final database.
+     - ``crossings`` and timing at SS of the ECO, gate-point slack in
+       ``make eco1-gate-slack``
+   * - R48
+     - The interface text of the field was not given, so verification could
+       not be written from it.
+     - Minor
+     - The interface now gives the field, its outcomes against CLEAR and a
+       CONFIG write in the crossing, and the narrower events.
+     - ``test=layers``

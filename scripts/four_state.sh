@@ -9,7 +9,7 @@ out=${1:-build/four_state}
 plusargs=${2:-}
 mkdir -p "$out"
 
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}")
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # The kit's cell models draw "sorry" notes from Icarus about specify paths,
