@@ -4,6 +4,11 @@
 # ----------------------------------------------------------------------------
 
 ECO1         := build/mottramite_evm_eco1
+
+# The patched synthesis runs the release's rules in a sub-make whose build
+# folder is the ECO's, and there the rules below would call it again.
+ifneq ($(BUILD_DIR),$(ECO1))
+
 ECO1_CONFIG  := signoff/mottramite_evm_eco1.toml
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_RELEASE := $(shell git ls-files rtl tb model tests/cases design.json 2>/dev/null)
@@ -159,3 +164,5 @@ eco1-gate-slack: $(ECO1)/final.odb
 	    > $(ECO1)/gate_slack_$$side.log 2>&1 || { tail -n 20 $(ECO1)/gate_slack_$$side.log; exit 1; }; \
 	  grep '^GATE' $(ECO1)/gate_slack_$$side.log; \
 	done
+
+endif
