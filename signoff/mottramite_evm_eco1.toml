@@ -190,8 +190,7 @@ reason = "the reference energy of one RB reaches 2^32 - 1 only after about 11,00
 [frozen]
 start  = "$release/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells are removed before the edit and placed again after it; they carry no logic and fill whatever gaps remain"
+reason = "filler cells are removed before the edit and placed again after it, and carry no logic; the check leaves filler out of placement by itself, and an except entry for FILLER_* fails as matching no change"
 
 [[goal]]
 figure = "cells_moved"

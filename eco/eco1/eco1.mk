@@ -13,7 +13,9 @@ ECO1_CONFIG  := signoff/mottramite_evm_eco1.toml
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_RELEASE := $(shell git ls-files rtl tb model tests/cases design.json 2>/dev/null)
 
-.PHONY: eco1 eco1-sources eco1-synth eco1-function eco1-views eco1-signoff eco1-own-checks
+.PHONY: eco1 eco1-sources eco1-synth eco1-function eco1-views eco1-signoff eco1-own-checks \
+        eco1-four-state eco1-four-state-bad eco1-scan-shift eco1-latency eco1-idle-power eco1-clock-tree \
+        eco1-views-check eco1-lef-match eco1-lef-match-bad eco1-gate-slack
 
 eco1:          $(ECO1)/final.gds eco1-views
 eco1-sources:  $(ECO1)/design.json
@@ -111,12 +113,22 @@ eco1-signoff: eco1
 	  status=$$?; tail -n 60 build/signoff/mottramite_evm_eco1.log; \
 	  $(MAKE) -k eco1-own-checks && exit $$status
 
-eco1-own-checks: eco1-four-state eco1-scan-shift eco1-latency eco1-idle-power eco1-clock-tree \
+eco1-own-checks: eco1-four-state eco1-four-state-bad eco1-scan-shift eco1-latency eco1-idle-power eco1-clock-tree \
                  eco1-views-check eco1-lef-match eco1-lef-match-bad eco1-gate-slack
 
-# The patched RTL from an unknown start
-eco1-four-state: $(ECO1)/design.json
+# The patched RTL and the ECO netlist from an unknown start
+eco1-four-state: $(ECO1)/design.json $(ECO1)/final.odb
 	DESIGN_JSON=$(ECO1)/design.json bash scripts/four_state.sh build/four_state_eco1
+	FOUR_STATE_NETLIST=$(ECO1)/final.v bash scripts/four_state.sh build/four_state_eco1_netlist
+
+# With the driver of irq cut off, the netlist run must fail.
+eco1-four-state-bad: $(ECO1)/final.odb
+	mkdir -p build/four_state_eco1_bad
+	sed 's/^\(\s*\)\.Y(irq));/\1.Y());/' $(ECO1)/final.v > build/four_state_eco1_bad/final_without_irq.v
+	! grep -q '\.Y(irq)' build/four_state_eco1_bad/final_without_irq.v
+	! FOUR_STATE_NETLIST=build/four_state_eco1_bad/final_without_irq.v bash scripts/four_state.sh build/four_state_eco1_bad \
+	  > build/four_state_eco1_bad.log 2>&1
+	grep -q '^FOUR-STATE FAIL .* functional output unknown' build/four_state_eco1_bad.log
 
 eco1-scan-shift: $(ECO1)/final.odb
 	python3 scripts/scan_shift.py $(ECO1)/final.v --out build/scan/eco1
