@@ -166,3 +166,43 @@ that starts or ends at a macro, the macros' share of the block's timing
 models, the macro power in the IR analysis (5 mW each, as the specification
 assumes) and every figure of the idle power that counts macros are
 therefore estimates. The standard-cell idle power ratio leaves the macros out.
+
+9 Release 1.2
+=============
+
+Release 1.2 is release 1.1 with the layer disable of the specification,
+section 13, added as an ECO on release 1.1's routed database. Its outline,
+pins, pin order and every placed cell of release 1.1 are unchanged, so it
+drops into the unit in place of release 1.1 with the same abstract.
+``make eco1`` writes its views into ``build/mottramite_evm_eco1``, under the
+same names and in the same way as the views of section 7, and the following
+table lists what differs from release 1.1.
+
+=============================================  ===============================================
+File                                           Change from release 1.1
+=============================================  ===============================================
+``final.gds``, ``final.v``, ``final.spef``     123 new cells, among them 25 registers,
+                                               and 891 nets routed again
+``final.lef``                                  Size and pins equal to release 1.1's
+                                               (``make eco1-lef-match``)
+``views/mottramite_evm_SS.lib``, ``_TT``,      Timing models of the ECO's layout
+``_FF``
+``views/mottramite_evm_func.sdc``, ``_shift``  The release's constraints, unchanged
+=============================================  ===============================================
+
+The 25 new registers join the scan chains beside the registers that they
+copy, so that chains 5 and 6 hold 715 and 714 flip-flops, chain 8 holds
+228, and the others keep their lengths, 5,894 in all. The test program
+takes the order from release 1.2's netlist.
+
+Software of release 1.1 writes YSHIFT alone into CONFIG, and so writes
+LAYER_DISABLE as 0. Every layer then stays enabled and release 1.2 behaves
+exactly as release 1.1, apart from CONFIG bits [7:4], which read back as
+written. Software that reads CONFIG back must mask bits [7:4] or write them
+as it expects to read them. Release 1.1 has no such field, and bits [7:4]
+read 0 there whatever was written, so software that sets LAYER_DISABLE can
+tell the releases apart by reading it back.
+
+Release 1.1 holds no spare cells, and its filler covers every free site. Any
+ECO on it therefore adds cells in the gaps left by the filler and changes
+masks on every layer, base layers included, as release 1.2 does.

@@ -359,8 +359,9 @@ it.
 In release 1.1, CONFIG bits [7:4] read 0 and ignore writes. Software of
 release 1.1 writes YSHIFT alone, with bits [7:4] at 0, and so keeps every
 layer enabled. With LAYER_DISABLE at 0, as after a fabric reset, the block
-behaves exactly as release 1.1. A core reset alone leaves CONFIG as it is. The only difference that such
-software can see is that bits [7:4] read back as written.
+behaves exactly as release 1.1, and the only difference that such software
+can see is that bits [7:4] read back as written. A core reset alone leaves
+CONFIG as it is.
 
 7 Symbol control
 ================

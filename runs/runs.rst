@@ -90,6 +90,18 @@ Run    RTL                     Flow                Stage       WNS clk    TNS   
                                                    sign-off
 31     ``53bc042``             ``d84a117``,        ECO         +22.0      0.0        +10.1      0           0    8,296          52.0    5.4    ``sram_clocks.rst``
                                SRAM margin 5       rounds
+32     ECO patch,              uncommitted         ECO 1       --         --         --         --          --   --             --      --     ``eco1.rst``,
+       uncommitted             working tree        route                                                                                       DRT-1231
+33     ECO patch,              uncommitted         ECO 1       -753.8     --         +10.0      --          0    --             --      --     ``eco1.rst``,
+       uncommitted             working tree        route                                                                                       RSZ-3006
+34     ECO patch,              uncommitted         ECO 1       -46.5      --         -20.4      --          --   --             --      --     ``eco1.rst``
+       uncommitted             working tree        edit
+35     ECO patch,              uncommitted         ECO 1 to    +18.8      0.0        +8.3       --          0    8,334          52.1    5.4    ``eco1.rst``
+       uncommitted             working tree        sign-off
+36     ``eco/eco1`` at         ``515794c``,        ECO 1 to    +18.8      0.0        +8.3       --          0    8,334          52.1    5.4    ``eco1.rst``
+       ``515794c``             ``21eb05e``         sign-off
+37     ``53bc042``             ``45c5912``         ECO, GDS,   --         --         --         --          --   --             --      --     ``eco1.rst``,
+                                                   idle power                                                                                  idle ratio
 =====  ======================  ==================  ==========  =========  =========  =========  ==========  ===  =============  ======  =====  ===========================
 
 Run 4 is ``bash .ci/run`` on a clean checkout of ``fa8bebd`` with an empty
@@ -161,11 +173,22 @@ hold buffers. Its figures are the flow's after the ECO rounds, with hold at
 FF, and it had no sign-off run. Its global route gave +1.4 ps of setup and
 its detailed route -7.2 ps of hold, which the ECO repaired.
 
+Runs 32 to 36 are ECO 1 (layer disable) on run 30's ``final.odb``, and
+``runs/eco1.rst`` records them. Their RTL is release 1.1's with the patch of
+``eco/eco1/``, and their area column is the standard-cell area after the
+ECO. Run 33's figures are the flow's after detailed routing, and run 34
+reached only the edit, so its figures are the global-route estimate. Runs 35 and 36 give sign-off's setup and hold, with hold at FF.
+The ECO's incremental global route gives no overflow figure. Run 37
+rebuilt release 1.0 from run 23's global-route database, for its idle power
+by cell class only, and had no sign-off run.
+
 2 Current layout
 ================
 
-Run 30 is the current layout, ``build/mottramite_evm/final.odb`` and
+Run 30 is release 1.1's layout, ``build/mottramite_evm/final.odb`` and
 ``final.gds``, built by ``make signoff`` at ``d84a117`` (RTL ``53bc042``).
+Release 1.2 is run 36, the ECO on it in ``build/mottramite_evm_eco1``,
+whose figures ``runs/eco1.rst`` gives beside run 30's.
 Its figures are given below, from the sign-off run unless a script is
 named.
 
