@@ -403,9 +403,9 @@ the covering test or run.
      - The specification gives each register's reset and load condition,
        and the interface says that a core reset alone leaves CONFIG.
      - ``test=layers`` (fabric reset alone and core reset alone while armed,
-       CONFIG written inside the ARM crossing and while armed). Both resets
-       together while armed and a fabric reset in each ``hclk`` cycle of
-       the ARM handshake are not tested.
+       both resets together while armed, a fabric reset in each ``hclk``
+       cycle and a core reset in each ``clk`` cycle of the ARM handshake,
+       CONFIG written inside the ARM crossing and while armed)
    * - R44
      - New cells in the pin channels can make the router reroute release
        nets, including SRAM input nets whose hold is tight at FF, while

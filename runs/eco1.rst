@@ -262,14 +262,9 @@ endpoint class was not measured buffer by buffer.
 7 Not checked
 =============
 
-- Both resets together while armed with layers disabled, and a fabric
-  reset in each ``hclk`` cycle of the ARM handshake, were not simulated on
-  the patched RTL.
-- Of nine faults planted by hand in the patched RTL, eight failed the
-  patched testbench. The ninth, the LAYER_DISABLE hold word taken one
-  ``hclk`` cycle late, passed. By reasoning, the word is stable for several
-  cycles before the core takes it at ARM, so only the crossing's timing
-  could show the delay.
+- The copy of the late hold-word fault that passed the testbench at
+  release 1.2 was not kept, so how it differed from the one in section 8,
+  which fails, is not known.
 - Mutants of the patched RTL: 26 of 30, at the bar, and 19 of 20 in
   control. The new survivor inverts bit 5 of the CLEAR row address, which
   no test can see, since CLEAR writes every row with zero in an order that
@@ -283,3 +278,79 @@ endpoint class was not measured buffer by buffer.
 - ``eco/eco1/route.tcl`` and ``repair.tcl`` repeat the flow's report lines
   of ``flow/detail_route.tcl`` and ``flow/eco.tcl``, which stay unchanged as
   release files.
+
+8 Tests added after the release
+===============================
+
+Three parts were added at the end of ``test=layers`` in the patched
+testbench, written from the specification. The release tests and the
+earlier parts of ``test=layers`` are unchanged. The following table gives
+them.
+
+=================================  ===============================================================
+Part                               What it does
+=================================  ===============================================================
+Both resets together               Armed with layers 1 and 2 disabled, ``rst_n`` and ``hresetn``
+                                   asserted together for 20 ns, 2 to 10 subcarriers after an RB
+                                   ends. CONFIG, STATUS and a disabled layer's sum word read in the
+                                   first cycle after, every register at its reset value, the words
+                                   of 3 RBs against the bench model, then an ARM with YSHIFT alone
+                                   writes every layer.
+Fabric reset in the ARM            ``hresetn`` alone at each ``hclk`` offset 0 to 7 from the ARM
+                                   write, two past the measured end of the handshake (cycle 5),
+                                   with LAYER_DISABLE 0x5 and 0xA in turn. Either outcome of the
+                                   specification is accepted and checked for consistency, offset 0
+                                   must lose the ARM and offset 7 must take it, and a symbol after
+                                   the reset must be discarded. An ARM with CONFIG at its reset
+                                   value then writes every layer.
+Core reset in the ARM              ``rst_n`` alone at each ``clk`` offset 0 to 15 of the ARM. CONFIG
+                                   reads as written in the first cycle after, and the next ARM takes
+                                   the kept field.
+Clock phases                       Ten ARMs, 0 to 9 ``hclk`` cycles after the clocks align, so that
+                                   the toggle moves 118 ps against ``clk`` each time, LAYER_DISABLE
+                                   alternating 0x5 and 0xA, each with a one-RB DMRS symbol and every
+                                   layer's estimate word checked.
+=================================  ===============================================================
+
+Each part was run once against a copy of the patched RTL with a fault
+planted in it, and failed. The faults were not committed. The following
+table gives the faults and the first failing line.
+
+=========================================  ==================================================================
+Fault                                      First failing line
+=========================================  ==================================================================
+LAYER_DISABLE hold word captured one       ``ARM 1 hclk cycles after the clocks align, LAYER_DISABLE a:
+``hclk`` cycle after the ARM strobe        disabled layer 1 estimate word of RB 0 reads 06cfd48e026503a0,
+                                           expected 0000000000000000 as before ARM``
+LAYER_DISABLE register without its         ``both resets while armed: CONFIG reads 00000060 in the first
+fabric reset                               cycle after the resets, expected 0``
+Armed copy that ORs in each new field      ``ARM after the fabric reset sweep: layer 0 estimate word of RB 0
+                                           reads 0000000000000000, expected 056015fbfc0903f3``
+LAYER_DISABLE register also reset by the   ``core reset 0 clk cycles into the ARM, first cycle after it:
+core reset                                 register 0008 reads 00000001, expected 00000051``
+=========================================  ==================================================================
+
+The late hold word fails at delays 1 and 9 of the phase sweep. The same
+fault also fails the earlier parts of ``test=layers`` (``layer 0 disabled,
+silent reference: EVENTS 04, expected 00 under mask 0f``), which
+contradicts the record of release 1.2 that the fault passed. The other
+three faults also fail the earlier parts. With the added parts,
+``test=layers`` takes 110 us of simulated time against 59 us before, under
+a second on RTL.
+
+Run 38 ran ``signoff run --only lock,design,bench,mutants,coverage`` and
+``--only gatesim`` of ``signoff/mottramite_evm_eco1.toml`` with the added
+parts on run 36's ECO build, which the testbench patch does not change:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 38 s
+   PASS  bench        16 of 16 items passed, 63 s
+   PASS  coverage     4 of 4 items passed, 68 s
+   PASS  mutants      2 of 2 items passed, 158 s
+   PASS  gatesim      24 of 24 items passed, 192 s
+
+The mutants and their survivors are those of run 36, so the added parts
+kill no further mutant.
+

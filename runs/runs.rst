@@ -102,6 +102,8 @@ Run    RTL                     Flow                Stage       WNS clk    TNS   
        ``515794c``             ``21eb05e``         sign-off
 37     ``53bc042``             ``45c5912``         ECO, GDS,   --         --         --         --          --   --             --      --     ``eco1.rst``,
                                                    idle power                                                                                  idle ratio
+38     ``eco/eco1`` with       run 36's build      bench,     --         --         --         --          --   --             --      --     ``eco1.rst``,
+       the added tests                             netlists                                                                                    section 8
 =====  ======================  ==================  ==========  =========  =========  =========  ==========  ===  =============  ======  =====  ===========================
 
 Run 4 is ``bash .ci/run`` on a clean checkout of ``fa8bebd`` with an empty
@@ -180,7 +182,10 @@ ECO. Run 33's figures are the flow's after detailed routing, and run 34
 reached only the edit, so its figures are the global-route estimate. Runs 35 and 36 give sign-off's setup and hold, with hold at FF.
 The ECO's incremental global route gives no overflow figure. Run 37
 rebuilt release 1.0 from run 23's global-route database, for its idle power
-by cell class only, and had no sign-off run.
+by cell class only, and had no sign-off run. Run 38 ran the sign-off
+command's lock, design, bench, mutants, coverage and gatesim checks of the
+ECO configuration with the tests added to ``test=layers`` after the
+release, on run 36's build, which those tests do not change.
 
 2 Current layout
 ================

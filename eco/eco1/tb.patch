@@ -61,7 +61,7 @@ index e7e7ace..4f4d8a5 100644
              reference_total = longint'(sums[layer][rb][63:32]) + reference_sum[layer];
              if (error_total >= SUM_LIMIT || reference_total >= SUM_LIMIT) events[EVENT_SATURATED] = 1;
 diff --git a/tb/mottramite_evm_tb.sv b/tb/mottramite_evm_tb.sv
-index 5e7c862..2ca58aa 100644
+index 5e7c862..781e4f7 100644
 --- a/tb/mottramite_evm_tb.sv
 +++ b/tb/mottramite_evm_tb.sv
 @@ -603,6 +603,48 @@ module mottramite_evm_tb;
@@ -123,7 +123,7 @@ index 5e7c862..2ca58aa 100644
        reg_write(ADDR_CORR_THRESHOLD, 32'hFFFF_FFFF);
        expect_register(ADDR_CORR_THRESHOLD, 32'h0000_FFFF, "CORR_THRESHOLD width");
        reg_write(ADDR_ENERGY_THRESHOLD, 32'hFFFF_FFFF);
-@@ -2709,6 +2752,387 @@ module mottramite_evm_tb;
+@@ -2709,6 +2752,691 @@ module mottramite_evm_tb;
        random_resets(4);
      endtask
  
@@ -507,15 +507,321 @@ index 5e7c862..2ca58aa 100644
 +      check(sessions_taken == layers_setup[0] && checkpoint_index == layers_setup[2],
 +            $sformatf("layers: %0d sessions and %0d checkpoints run, the reference model has %0d and %0d", sessions_taken,
 +                      checkpoint_index, layers_setup[0], layers_setup[2]));
++
++      // resets and clock phases with layers disabled, checked against the bench model
++      layer_resets();
++      layer_phases();
++    endtask
++
++    // ---------------------------------------------------------------- layer helpers
++
++    function bit [31:0] config_word(bit [3:0] disabled, int yshift);
++      return {24'h0, disabled, 4'(yshift)};
++    endfunction
++
++    // Both weight sets hold SET_A, set 1 is active and set 0 is loaded, so that a core reset shows in STATUS.
++    task weights_in_both_sets(string what);
++      load_set(SET_A);
++      swap_disarmed(what);
++      if (model.active_set == 0) begin
++        load_set(SET_A);
++        swap_disarmed(what);
++      end
++      load_set(SET_A);
++    endtask
++
++    // The bench model keeps a disabled layer's words as they were before ARM.
++    task expect_layer_words(bit [3:0] disabled, int grids, int resource_blocks, string what);
++      bit [63:0] expected;
++      bit [63:0] word;
++      bit error;
++      string kind;
++      for (int grid = 0; grid < grids; grid++)
++        for (int layer = 0; layer < LAYERS; layer++)
++          for (int rb = 0; rb < resource_blocks; rb++) begin
++            expected = grid == GRID_SUM ? model.sums[layer][rb] : model.estimate[layer][rb];
++            kind = grid == GRID_SUM ? "sum" : "estimate";
++            grid_read(grid, layer, rb, word, error);
++            if (error)
++              fail($sformatf("%s: %s word of layer %0d RB %0d read got ERROR", what, kind, layer, rb));
++            else if (word !== expected && disabled[layer])
++              fail($sformatf("%s: disabled layer %0d %s word of RB %0d reads %h, expected %h as before ARM", what, layer,
++                             kind, rb, word, expected));
++            else if (word !== expected)
++              fail($sformatf("%s: layer %0d %s word of RB %0d reads %h, expected %h", what, layer, kind, rb, word,
++                             expected));
++          end
++    endtask
++
++    // Both resets asserted and released in the same instant, with the sources dropping their beats.
++    // Returns just after the second hclk edge after release, where both have ended, since the two clk
++    // edges come sooner.
++    task both_resets_pulse(real length_ns = 20.0);
++      realtime start;
++      @(negedge hclk);
++      #0.5 set_resets(0, 0);
++      start = $realtime;
++      flush_streams();
++      #(length_ns - ($realtime - start)) set_resets(1, 1);
++      @(posedge hclk);
++      @(posedge hclk);
++      #0.05;
++    endtask
++
++    // hclk cycles from the address phase of the CTRL write at ahb_list[0] to the data phase of the first
++    // STATUS read after it that finds the command no longer crossing, or 0 if none did.
++    function int arm_handshake_end();
++      bit busy_seen;
++      busy_seen = 0;
++      if (!ahb_results[0].done || ahb_results[0].error) return 0;
++      for (int index = 1; index < ahb_results.size() && ahb_results[index].done; index++) begin
++        if (ahb_results[index].rdata[STATUS_COMMAND_BUSY]) busy_seen = 1;
++        else if (busy_seen) return 1 + ahb_results[0].waits + index;
++      end
++      return 0;
++    endfunction
++
++    // ---------------------------------------------------------------- test: layer resets
++
++    task layer_resets();
++      evm_symbol list[$];
++      evm_symbol head_part;
++      longint starts[$];
++      bit [31:0] status;
++      bit [3:0] disabled;
++      string what;
++      int cut_rbs;
++      int cut_beats;
++      int handshake;
++      int taken_from;
++      int last_offset;
++      bit taken;
++
++      // both resets in a data symbol, layers 1 and 2 disabled
++      what = "both resets while armed";
++      step = what;
++      weights_in_both_sets(what);
++      clear_grids(what);
++      reg_write(ADDR_CONFIG, config_word(4'h6, 1));
++      reg_write(ADDR_CORR_THRESHOLD, 32'h1);
++      reg_write(ADDR_ENERGY_THRESHOLD, 32'h1);
++      clear_events();
++      command(CTRL_ARM);
++      wait_status(STATUS_ARMED, 1, what);
++      model.arm(1, 1, 1, 4'h6);
++      read_status(status);
++      check(status[STATUS_ACTIVE_SET] && status[STATUS_IDLE_LOADED],
++            $sformatf("%s: STATUS %h before the resets, expected set 1 active and the idle set loaded", what, status));
++
++      session_symbols.delete();
++      session_symbols.push_back(stimulus.channel_symbol(3, 1));
++      session_symbols.push_back(stimulus.channel_symbol(3, 0));
++      session_symbols.push_back(stimulus.channel_symbol(3, 0));
++      send_session(starts);
++
++      // The resets land two to ten subcarriers after an RB ends, so that its sums are written and the
++      // next RB's are not.
++      cut_rbs = 1 + int'($urandom_range(1));
++      cut_beats = (cut_rbs * SUBCARRIERS_PER_RB + 2 + int'($urandom_range(7))) * ANTENNAS + int'($urandom_range(ANTENNAS - 1));
++      model.symbol(session_symbols[0]);
++      head_part = session_symbols[1].head(cut_rbs);
++      model.symbol(head_part);
++      wait_obs_count(starts[1] + cut_beats);
++      both_resets_pulse();
++      $display("layers: both resets %0d beats into the data symbol", cut_beats);
++
++      // first cycle after the resets
++      ahb_list.delete();
++      ahb_list.push_back(transfer(0, ADDR_CONFIG));
++      ahb_list.push_back(transfer(0, ADDR_STATUS));
++      ahb_list.push_back(transfer(0, grid_address(GRID_SUM, 1, 0, 0)));
++      ahb_list.push_back(transfer(0, grid_address(GRID_SUM, 1, 0, 1)));
++      ahb_execute();
++      foreach (ahb_results[index])
++        check(ahb_results[index].done && !ahb_results[index].error,
++              $sformatf("%s: transfer %0d in the first cycle after the resets got ERROR or did not complete", what, index));
++      check(ahb_results[0].rdata == 32'h0,
++            $sformatf("%s: CONFIG reads %h in the first cycle after the resets, expected 0", what, ahb_results[0].rdata));
++      check(ahb_results[1].rdata == 32'h0,
++            $sformatf("%s: STATUS reads %h in the first cycle after the resets, expected 0", what, ahb_results[1].rdata));
++      check({ahb_results[3].rdata, ahb_results[2].rdata} == model.sums[1][0],
++            $sformatf("%s: disabled layer 1 sum word of RB 0 reads %h in the first cycle after the resets, expected %h as before ARM",
++                      what, {ahb_results[3].rdata, ahb_results[2].rdata}, model.sums[1][0]));
++
++      expect_register_reset(what);
++      model.reset_core();
++      expect_core_state_lost(what);
++      expect_quiet_events(7'h1 << EVENT_DISARMED, what);
++      expect_layer_words(4'h6, 2, 3, what);
++
++      // YSHIFT written alone, as release 1.1 software does: every layer is written
++      what = "ARM after both resets";
++      clear_grids(what);
++      reg_write(ADDR_CONFIG, 32'h1);
++      command(CTRL_ARM);
++      wait_status(STATUS_ARMED, 1, what);
++      model.arm(1, 1, 1);
++      list.delete();
++      list.push_back(stimulus.channel_symbol(2, 1));
++      list.push_back(stimulus.channel_symbol(2, 0));
++      run_symbols(list, fresh_options(), what);
++      disarm(what);
++      check_events(DATAPATH_EVENTS, what);
++      expect_layer_words(4'h0, 2, 2, what);
++
++      // ARM handshake length, for the sweeps below
++      what = "ARM handshake";
++      reg_write(ADDR_CONFIG, config_word(4'h9, 1));
++      ahb_list.delete();
++      ahb_list.push_back(transfer(1, ADDR_CTRL, CTRL_ARM));
++      repeat (20) ahb_list.push_back(transfer(0, ADDR_STATUS));
++      ahb_execute();
++      handshake = arm_handshake_end();
++      check(handshake > 0, $sformatf("%s: COMMAND_BUSY did not clear within 20 reads", what));
++      wait_status(STATUS_ARMED, 1, what);
++      model.arm(1, 1, 1, 4'h9);
++      disarm(what);
++
++      // fabric reset alone in each hclk cycle of the ARM handshake. The ARM is either lost or taken
++      // and then ended by the disarm that the reset causes, so the block is disarmed either way.
++      last_offset = handshake + 2;
++      taken_from = -1;
++      for (int offset = 0; offset <= last_offset; offset++) begin
++        disabled = offset % 2 ? 4'hA : 4'h5;
++        what = $sformatf("fabric reset %0d hclk cycles into the ARM", offset);
++        step = what;
++        reg_write(ADDR_CONFIG, config_word(disabled, 1));
++        ahb_list.delete();
++        ahb_list.push_back(transfer(1, ADDR_CTRL, CTRL_ARM));
++        repeat (handshake + 4) ahb_list.push_back(transfer(0, ADDR_STATUS));
++        fork
++          ahb_execute();
++          begin
++            wait_hclk(offset);
++            host_reset_pulse();
++          end
++        join
++        taken = arm_handshake_end() > 0;
++        if (taken && taken_from < 0) taken_from = offset;
++        check(!taken || offset > 0, $sformatf("%s: ARM taken though its address phase was in reset", what));
++
++        expect_register_reset(what);
++        wait_status(STATUS_ARMED, 0, what);
++        wait_status(STATUS_COMMAND_BUSY, 0, what);
++        expect_quiet_events(offset == 0 ? 7'h0 : 7'h1 << EVENT_DISARMED, what);
++
++        // a symbol after the reset is discarded
++        void'(send_symbol(stimulus.random_symbol(1, 1, 1000), plain_options()));
++        wait_streams_drained();
++        read_status(status);
++        check(!status[STATUS_ARMED], $sformatf("%s: STATUS %h after a symbol, expected the block disarmed", what, status));
++        expect_layer_words(4'h0, 1, 1, $sformatf("%s, symbol after it", what));
++      end
++      check(taken, $sformatf("fabric reset sweep: the ARM was not taken %0d hclk cycles into it, so the sweep ended inside the handshake",
++                             last_offset));
++      $display("layers: ARM handshake ends in hclk cycle %0d, ARM taken with a fabric reset from cycle %0d", handshake, taken_from);
++
++      // CONFIG at its reset value: every layer is written
++      what = "ARM after the fabric reset sweep";
++      clear_grids(what);
++      expect_register(ADDR_CONFIG, 32'h0, what);
++      command(CTRL_ARM);
++      wait_status(STATUS_ARMED, 1, what);
++      model.arm(0, 1, 1);
++      list.delete();
++      list.push_back(stimulus.channel_symbol(2, 1));
++      list.push_back(stimulus.channel_symbol(2, 0));
++      run_symbols(list, fresh_options(), what);
++      disarm(what);
++      check_events(DATAPATH_EVENTS, what);
++      expect_layer_words(4'h0, 2, 2, what);
++
++      // core reset alone in each clk cycle of the ARM handshake: the next ARM takes CONFIG as kept
++      last_offset = int'($ceil((handshake + 1) * 2.0 / clk_period_ns)) + 2;
++      for (int offset = 0; offset <= last_offset; offset++) begin
++        disabled = offset % 2 ? 4'hA : 4'h5;
++        what = $sformatf("core reset %0d clk cycles into the ARM", offset);
++        step = what;
++        clear_grids(what);
++        reg_write(ADDR_CONFIG, config_word(disabled, 1));
++        fork
++          command(CTRL_ARM);
++          begin
++            @(negedge hclk);
++            wait_clk(offset);
++            core_reset_pulse();
++          end
++        join
++        model.reset_core();
++        expect_register(ADDR_CONFIG, config_word(disabled, 1), $sformatf("%s, first cycle after it", what));
++        expect_core_state_lost(what);
++        expect_quiet_events(7'h1 << EVENT_DISARMED, what);
++
++        command(CTRL_ARM);
++        wait_status(STATUS_ARMED, 1, what);
++        model.arm(1, 1, 1, disabled);
++        list.delete();
++        list.push_back(stimulus.channel_symbol(1, 1));
++        run_symbols(list, fresh_options(), what);
++        disarm(what);
++        check_events(DATAPATH_EVENTS, what);
++        expect_layer_words(disabled, 1, 1, what);
++      end
++    endtask
++
++    task test_layer_resets();
++      start_block();
++      layer_resets();
++    endtask
++
++    // ---------------------------------------------------------------- test: layer phases
++
++    // The core copies the held words about two clk cycles after the ARM toggle, so a held word that
++    // settles late is missed only at some clock phases. Each hclk cycle of delay moves the toggle by
++    // 2000 mod 941 = 118 ps against clk, so ten ARMs one cycle apart from aligned clocks meet every phase
++    // in steps of 118 ps. LAYER_DISABLE alternates, so that a copy of the previous ARM's field shows.
++    task layer_phases();
++      evm_symbol list[$];
++      bit [3:0] disabled;
++      string what;
++
++      weights_in_both_sets("layer phases");
++      reg_write(ADDR_CORR_THRESHOLD, 32'h1);
++      reg_write(ADDR_ENERGY_THRESHOLD, 32'h1);
++      for (int delay = 0; delay < 10; delay++) begin
++        disabled = delay % 2 ? 4'hA : 4'h5;
++        what = $sformatf("ARM %0d hclk cycles after the clocks align, LAYER_DISABLE %h", delay, disabled);
++        step = what;
++        clear_grids(what);
++        reg_write(ADDR_CONFIG, config_word(disabled, 1));
++        align_clocks();
++        wait_hclk(delay);
++        command(CTRL_ARM);
++        wait_status(STATUS_ARMED, 1, what);
++        model.arm(1, 1, 1, disabled);
++        list.delete();
++        list.push_back(stimulus.channel_symbol(1, 1));
++        run_symbols(list, fresh_options(), what);
++        disarm(what);
++        check_events(DATAPATH_EVENTS, what);
++        expect_layer_words(disabled, 1, 1, what);
++      end
++    endtask
++
++    task test_layer_phases();
++      start_block();
++      layer_phases();
 +    endtask
    endclass
  
    evm_bench bench;
-@@ -2736,6 +3160,7 @@ module mottramite_evm_tb;
+@@ -2736,6 +3464,9 @@ module mottramite_evm_tb;
        "wide":       bench.test_wide();
        "core_reset": bench.test_core_reset();
        "host_reset": bench.test_host_reset();
 +      "layers":     bench.test_layers();
++      "layer_resets": bench.test_layer_resets();
++      "layer_phases": bench.test_layer_phases();
        default:      bench.fail($sformatf("unknown test %s", test_name));
      endcase
  

@@ -110,6 +110,13 @@ the LEF's size and pins against release 1.1's, and the slack at each gate
 point. The second start of `make signoff` took 2 h 7 min, of which the
 ECO's stages took about 33 minutes.
 
+After the release, `test=layers` gained both resets together while
+armed, a fabric reset in each `hclk` cycle and a core reset in each `clk`
+cycle of the ARM handshake, and a sweep of ARMs over ten clock phases, each
+seen to fail on a planted fault. Run 38 gave `bench` 16 of 16 and
+`gatesim` 24 of 24 with them on run 36's build (`runs/eco1.rst`,
+section 8).
+
 Five mutants survive, within the bars (26 of 30, at the bar of 26; 19 of
 20 in control). Four are release 1.1's, given under release 1.1 below. The
 fifth inverts bit 5 of the CLEAR row address in the grid, and is not
@@ -124,12 +131,9 @@ The following are open:
   that checks it as written.
 - The ECO's incremental global route reports no overflow figure. Detailed
   routing ended with 0 markers.
-- Tests not run on the patched RTL: both resets together while armed with
-  layers disabled, and a fabric reset in each `hclk` cycle of the ARM
-  handshake.
-- Of nine faults planted by hand in the patched RTL, one was not caught:
-  the hold word of LAYER_DISABLE taken one `hclk` cycle late, which the
-  crossing's own timing hides in simulation.
+- The copy of a planted fault (the LAYER_DISABLE hold word taken one
+  `hclk` cycle late) that passed the testbench at release 1.2 was not kept.
+  Planted again, it fails `test=layers` (`runs/eco1.rst`, section 8).
 - Release 1.1's open items below stand for release 1.2 as well, since the
   ECO keeps its clock tree and hold buffers.
 - The idle ratio's rise from 10.47% in release 1.0 to 11.10% in release 1.1
