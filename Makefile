@@ -11,7 +11,7 @@ SIGNOFF    ?= signoff
 .PHONY: all ci test vectors check-vectors function early check-floorplan four-state four-state-bad signoff \
         own-checks clock-tree clock-tree-bad scan-shift scan-shift-bad ir-map ir-map-bad \
         latency latency-bad idle-power idle-power-bad bus-plan bus-plan-bad port-paths views-check views-check-bad \
-        hold-buffers hold-margin hold-margin-bad cts-clocks cts-clocks-bad
+        hold-buffers hold-margin hold-margin-bad cts-clocks cts-clocks-bad mutant-proof mutant-proof-bad
 
 all: place
 
@@ -44,6 +44,17 @@ four-state-bad:
 	mkdir -p build
 	! bash scripts/four_state.sh build/four_state_bad +no_reset > build/four_state_bad.log 2>&1
 	grep -q '^FOUR-STATE FAIL' build/four_state_bad/run.log
+
+# A surviving mutant of the reference store term, proved equivalent by
+# induction on the input register and control. A mutant that the bench
+# kills must fail the same proof.
+mutant-proof:
+	bash scripts/mutant_proof/run.sh build/mutant_proof/store
+
+mutant-proof-bad:
+	mkdir -p build
+	! MUTANT=control bash scripts/mutant_proof/run.sh build/mutant_proof/control > build/mutant_proof_bad.log 2>&1
+	grep -q '^MUTANT PROOF FAIL control: an output of the cut differs' build/mutant_proof_bad.log
 
 # ---------------------------------------------------------------- clock tree figures
 
@@ -208,7 +219,7 @@ signoff: views eco1
 
 own-checks: four-state four-state-bad scan-shift scan-shift-bad clock-tree clock-tree-bad \
             latency latency-bad idle-power idle-power-bad bus-plan bus-plan-bad port-paths views-check views-check-bad ir-map ir-map-bad check-floorplan check-floorplan-bad \
-            cts-clocks cts-clocks-bad hold-buffers hold-margin hold-margin-bad
+            cts-clocks cts-clocks-bad hold-buffers hold-margin hold-margin-bad mutant-proof mutant-proof-bad
 
 # ---------------------------------------------------------------- continuous integration
 

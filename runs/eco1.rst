@@ -354,3 +354,22 @@ parts on run 36's ECO build, which the testbench patch does not change:
 The mutants and their survivors are those of run 36, so the added parts
 kill no further mutant.
 
+
+The control survivor, the reference-store term with ``state_q == DRAIN``
+stuck at 1, differs from the design only where ``beat_valid`` is 1 outside
+ARM_OBSERVE, RUN and DRAIN. ``make mutant-proof`` and ``make
+eco1-mutant-proof`` show by induction that no input sequence after a reset
+reaches such a state. The cut holds ``evm_obs_in`` and ``evm_ctrl`` as the
+top wires them, with every other input of the two modules free, and
+compares every signal that leaves it. Plain output equivalence is not
+inductive, so every register of the cut is proved equal too:
+
+.. code-block:: text
+
+   MUTANT PROOF PASS store: equivalent at every output of the cut, induction length 1
+   MUTANT PROOF FAIL control: an output of the cut differs from reset
+
+The second line is the failing case, a mutant with ``beat_valid`` stuck at
+1 in the same term, which the bench kills. The CLEAR row survivor was not
+given a proof, since it changes only the order of CLEAR's writes, which the
+specification leaves free.

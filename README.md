@@ -211,8 +211,11 @@ Release 1.1's open items:
   `sat -prove`), the divider's carry-save bit 29 needs a reference energy
   above the largest possible (argued from the widths, with 300,000 random
   operand pairs on a model of the tree), the reference-store enable in the
-  drain state differs only where no beat enters (argued from the control's
-  transitions, not proved), and a clock gate's test pin changes power only.
+  drain state differs only in states that no input sequence reaches (proved
+  by induction on the input register and control with Yosys `sat
+  -tempinduct` in `make mutant-proof`, and on the patched RTL in `make
+  eco1-mutant-proof`, where a mutant that the bench kills fails the same
+  proof), and a clock gate's test pin changes power only.
 
 Release 1.0 of `mottramite_evm` is commit `3bad89c`, which holds the RTL of
 `53bc042` and the flow of `45c5912` and quotes the figures of run 23.
@@ -257,9 +260,9 @@ GNU patch, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HO
 | `make views` | The hand-off views in `build/mottramite_evm/views/`: Liberty at SS, TT and FF, SDC of `func` and `shift`, SPEF, with the GDS, LEF abstract and netlist beside them |
 | `make signoff` | Every result from a clean checkout to GDS and the views, release 1.1 and the ECO, the whole `signoff run` of each configuration, then the project's own scripts on each (`make own-checks`, `make eco1-own-checks`) |
 | `make eco1` | The ECO from `build/mottramite_evm/final.odb` to its GDS and views in `build/mottramite_evm_eco1/`: patched sources and synthesis, edit, detailed route, repair, fill, stream and views |
-| `make eco1-own-checks` | The own checks on the ECO: four-state runs, scan shift, latencies, idle power ratio, SRAM clock arrivals against release 1.1's, view checks, LEF against release 1.1's and gate-point slack, with their failing cases |
+| `make eco1-own-checks` | The own checks on the ECO: four-state runs, scan shift, latencies, idle power ratio, SRAM clock arrivals against release 1.1's, view checks, LEF against release 1.1's, gate-point slack and the reference-store mutant's proof on the patched RTL, with their failing cases |
 | `make eco1-function` | `signoff run` of the ECO's lock, design, bench, mutants and coverage |
-| `make own-checks` | Four-state run, scan shift, clock tree figures before and after routing, latencies, idle power ratio, bus plan, port paths, view checks, IR drop map and floorplan check, each with its failing case |
+| `make own-checks` | Four-state run, scan shift, clock tree figures before and after routing, latencies, idle power ratio, bus plan, port paths, view checks, IR drop map, floorplan check and the proof of the reference-store mutant, each with its failing case |
 | `make test` | `signoff run` of lock, design, bench, mutants and coverage |
 | `make early` | `signoff run --early` on the placed database |
 | `make vectors` | Regenerates the model's vectors in `tests/cases/` |
