@@ -354,6 +354,14 @@ parts on run 36's ECO build, which the testbench patch does not change:
 The mutants and their survivors are those of run 36, so the added parts
 kill no further mutant.
 
+Run 39 is ``signoff run --release`` of both configurations on a checkout
+of ``50e49cc`` with run 36's build, run side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS mottramite_evm_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 
 The control survivor, the reference-store term with ``state_q == DRAIN``
 stuck at 1, differs from the design only where ``beat_valid`` is 1 outside

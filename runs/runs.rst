@@ -104,6 +104,8 @@ Run    RTL                     Flow                Stage       WNS clk    TNS   
                                                    idle power                                                                                  idle ratio
 38     ``eco/eco1`` with       run 36's build      bench,     --         --         --         --          --   --             --      --     ``eco1.rst``,
        the added tests                             netlists                                                                                    section 8
+39     ``eco/eco1`` at         run 36's build      release    +18.8      0.0        +8.3       --          0    8,334          52.1    5.4    ``eco1.rst``,
+       ``50e49cc``                                 sign-off                                                                                    section 8
 =====  ======================  ==================  ==========  =========  =========  =========  ==========  ===  =============  ======  =====  ===========================
 
 Run 4 is ``bash .ci/run`` on a clean checkout of ``fa8bebd`` with an empty
@@ -185,7 +187,9 @@ rebuilt release 1.0 from run 23's global-route database, for its idle power
 by cell class only, and had no sign-off run. Run 38 ran the sign-off
 command's lock, design, bench, mutants, coverage and gatesim checks of the
 ECO configuration with the tests added to ``test=layers`` after the
-release, on run 36's build, which those tests do not change.
+release, on run 36's build, which those tests do not change. Run 39 is
+``signoff run --release`` of both configurations at ``50e49cc`` on run 36's
+build, and gave SIGNOFF PASS for each.
 
 2 Current layout
 ================

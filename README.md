@@ -26,6 +26,9 @@ The table gives each target of the specification against its measured
 figure for release 1.2. Run 36 is `make signoff` from a clean checkout: its
 ECO stages ran at `515794c` on run 30's release database, and its sign-off
 and own checks at `21eb05e`, which changed no stage input (`runs/eco1.rst`).
+Run 39 is the `--release` run of both configurations at `50e49cc` on the
+same build, with the tests added to the patched testbench after the
+release.
 Timing is sign-off's, with extracted parasitics, 5% OCV and the
 uncertainties, in both modes at SS (0.63 V, 100 C), TT and FF. The SRAM has
 a typical-only view, so every slack that crosses a macro, the macro power
@@ -60,11 +63,11 @@ and the IR drop are estimates. Release 1.1's figures (run 30) are in
 | Power on the workload | reported | 186.6 mW at TT over the whole workload run (19,052 ns), of which 169.9 mW in the macros (estimate) | `21eb05e`, run 36 |
 | Scan | full scan, 9 chains | 5,894 scan flip-flops in 9 chains (707, 706 x 4, 715, 714, 706, 228), shifted through the ECO's netlist in Icarus (`make eco1-scan-shift`) | `21eb05e`, run 36 |
 | Control outputs after reset | none unknown in a four-state run | none unknown on the patched RTL; on the ECO's netlist every functional output known, and `scan_out` unknown while `scan_en` is low, as it follows chain-end flops without reset (`make eco1-four-state`) | `21eb05e`, run 36 |
-| Testbench on RTL and netlists | every run passes | `bench` 16 of 16 items on the patched RTL; `gatesim` 24 of 24 on the patched synthesized and the ECO's final netlists | `21eb05e`, run 36 |
+| Testbench on RTL and netlists | every run passes | `bench` 16 of 16 items on the patched RTL, with the tests added after the release; `gatesim` 24 of 24 on the patched synthesized and the ECO's final netlists | `50e49cc`, run 39 |
 | Equivalence and RTL comparison | proved | `equiv` and `rtl` pass; 3 of 19,557 points of `rtl` rest on random cycles | `21eb05e`, run 36 |
 | Crossings | every crossing listed and of its scheme | `crossings` passes, with the new hold word in the qualified list | `21eb05e`, run 36 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | `21eb05e`, run 36 |
-| Coverage | 90% of lines and branches | 100% of 1,070 lines and 427 branches, with 2 of 580 points of one saturation branch left out for their reason | `21eb05e`, run 36 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | `50e49cc`, run 39 |
+| Coverage | 90% of lines and branches | 100% of 1,070 lines and 427 branches, with 2 of 580 points of one saturation branch left out for their reason | `50e49cc`, run 39 |
 | Hand-off views | built and checked | GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC of `func` and `shift`; `make eco1-views-check` passes, and the LEF's size and 360 pins equal release 1.1's (`make eco1-lef-match`) | `21eb05e`, run 36 |
 
 ## Status
@@ -72,12 +75,17 @@ and the IR drop are estimates. Release 1.1's figures (run 30) are in
 Release 1.2 is run 36's ECO database, `build/mottramite_evm_eco1/final.odb`
 and its GDS and views. The machine's `signoff` command is the sign-off, and
 `signoff run signoff/mottramite_evm_eco1.toml --release` on a checkout of
-`b1f7834` with run 36's build gave:
+`50e49cc` with run 36's build gave (run 39):
 
-    PASS  frozen       5 of 5 items passed, 305 s
+    PASS  bench        16 of 16 items passed, 98 s
+    PASS  frozen       5 of 5 items passed, 385 s
+    PASS  gatesim      24 of 24 items passed, 460 s
     PASS  goals        7 of 7 items passed, 0 s
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS mottramite_evm_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The same run on `b1f7834`, before the tests of `runs/eco1.rst`, section 8,
+were added, had given the same verdict.
 
 Inside `make signoff`, both sign-off runs gave SIGNOFF PASS, with the lock
 not applicable in a checkout without the locked copies:
@@ -87,7 +95,8 @@ not applicable in a checkout without the locked copies:
 
 `signoff run --record` of the ECO, run beside `make signoff` on the same
 build, gave SIGNOFF PASS with 29 passed and wrote the ECO's rows of
-`runs/signoff.csv`.
+`runs/signoff.csv`. Run again at `3c52b6f` with the added tests, it gave
+SIGNOFF PASS with 29 passed and left every row unchanged.
 
 The ECO changed no file of release 1.1 under `rtl/`, `tb/`, `tests/cases/`,
 `model/`, `constraints/` or `flow/`. Its RTL, model, testbench and vector
@@ -163,16 +172,17 @@ a hierarchy applies.
 
 ## Releases
 
-Release 1.2 of `mottramite_evm` is commit `b1f7834`. It holds release
+Release 1.2 of `mottramite_evm` is commit `50e49cc`. It holds release
 1.1's RTL, constraints and flow unchanged, the ECO in `eco/eco1/` (RTL,
 model, testbench and vector patches, and the edit, route and repair stages)
 with its sign-off configuration and record, and quotes the figures of run
 36. It adds LAYER_DISABLE (CONFIG bits [7:4], reset 0) as 123 cells on
 release 1.1's routed database, 25 of them registers, with no release cell
 moved, removed or resized, and its `--release` run gave the verdict lines
-of the status section. The documents of release 1.2 (this file,
-`runs/eco1.rst`, `doc/integration.rst`, section 9) were completed in the
-commits after it, which change no input of a build or a sign-off.
+of the status section. It was first signed at `b1f7834`. `50e49cc` adds
+four parts to the patched testbench's `test=layers` and the proof of the
+reference-store mutant, and changes no input of a stage, so run 36's
+database stands.
 
 Release 1.1 of `mottramite_evm` is commit `ce37aea`, which holds the RTL of
 `53bc042` and the flow of `d84a117` and quotes the figures of run 30. It
@@ -184,8 +194,8 @@ for each endpoint class, and keeps function, outline and sign-off bars.
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-On release 1.2's checkout `b1f7834`, with the same build, release 1.1's
-configuration gave again:
+On release 1.2's checkout `50e49cc`, with the same build, release 1.1's
+configuration gave again (run 39):
 
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
