@@ -460,6 +460,14 @@ Reset                      Outcome
 Both                       Both of the above
 =========================  ==================================================================
 
+A command whose handshake a reset of either domain cuts has either reached
+the core before the reset, and then takes effect, or is lost. An ARM that
+took effect is ended by the disarm that a fabric reset alone causes, or at
+once by a core reset, so the block ends up disarmed in either case. The
+DISARMED event of a disarm caused by a fabric reset is set if the disarm
+completes after the fabric reset has ended, and is lost with the other
+events on their way otherwise (section 6.3).
+
 The minimum length of a reset pulse is 20 ns for either reset. Assertion
 reaches every synchronizer at once, and the reset then holds each domain for
 at least the two edges of its synchronizer after the pin rises. 20 ns gives
