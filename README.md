@@ -156,10 +156,11 @@ The following are known weaknesses:
   on a port path (`doc/integration.rst`).
 - The idle power ratio rests on zero-delay activity, so glitch power is left
   out.
-- `bash .ci/run` passed on a clean checkout of `b1f7834` with an empty
-  home folder in 18 min 34 s on the machine of run 36, with the ECO's
-  patch and its lock, design, bench, mutants and coverage run; earlier it
-  passed on `2d63135` in 27.5 minutes on the machine of run 23. CI time
+- `bash .ci/run` passed on a clean checkout of `c4f4859` with an empty
+  home folder in 18 min 39 s (11 of 11 steps) on the machine of run 36,
+  with the ECO's patch and its lock, design, bench, mutants and coverage
+  run, the added tests included; on `b1f7834` it took 18 min 34 s, and on
+  `2d63135` 27.5 minutes on the machine of run 23. CI time
   follows the machine.
 - Detailed routing does not repeat exactly across machines: release 1.0's
   flow gave +22.4 ps (run 23) and +18.1 ps (run 24) of setup at SS from
