@@ -118,6 +118,9 @@ SRAM clock arrivals at SS, TT and FF against release 1.1's, the view checks,
 the LEF's size and pins against release 1.1's, and the slack at each gate
 point. The second start of `make signoff` took 2 h 7 min, of which the
 ECO's stages took about 33 minutes.
+`make mutant-proof`, `mutant-proof-bad` and `eco1-mutant-proof`, which
+joined the own checks at `50e49cc`, were run on their own there and not
+yet inside a `make signoff` run.
 
 After the release, `test=layers` gained both resets together while
 armed, a fabric reset in each `hclk` cycle and a core reset in each `clk`
