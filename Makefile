@@ -11,7 +11,8 @@ SIGNOFF    ?= signoff
 .PHONY: all ci test vectors check-vectors function early check-floorplan four-state four-state-bad signoff \
         own-checks clock-tree clock-tree-bad scan-shift scan-shift-bad ir-map ir-map-bad \
         latency latency-bad idle-power idle-power-bad bus-plan bus-plan-bad port-paths views-check views-check-bad \
-        hold-buffers hold-margin hold-margin-bad cts-clocks cts-clocks-bad mutant-proof mutant-proof-bad
+        hold-buffers hold-margin hold-margin-bad cts-clocks cts-clocks-bad mutant-proof mutant-proof-bad \
+        mutant-proof-square-sum mutant-proof-square-sum-bad mutant-proof-divider mutant-proof-divider-bad
 
 all: place
 
@@ -55,6 +56,27 @@ mutant-proof-bad:
 	mkdir -p build
 	! MUTANT=control bash scripts/mutant_proof/run.sh build/mutant_proof/control > build/mutant_proof_bad.log 2>&1
 	grep -q '^MUTANT PROOF FAIL control: an output of the cut differs' build/mutant_proof_bad.log
+
+# Bit 34 of the error-energy sum is held at 1 by the offset row of the
+# squares, and every read follows a load. A bit that varies must fail.
+mutant-proof-square-sum:
+	bash scripts/mutant_proof/square_sum.sh build/mutant_proof/square_sum
+
+mutant-proof-square-sum-bad:
+	mkdir -p build
+	! SUM_BIT=32 bash scripts/mutant_proof/square_sum.sh build/mutant_proof/square_sum_bad > build/mutant_proof_square_sum_bad.log 2>&1
+	grep -q '^MUTANT PROOF FAIL square_sum bit 32: tree bit 32 is 0' build/mutant_proof_square_sum_bad.log
+
+# The divider's carry-save mutant is equivalent while each layer's reference
+# energy is at most 393216, the largest sum of an RB. A bound of 589824
+# changes the term and must fail.
+mutant-proof-divider:
+	bash scripts/mutant_proof/divider_term.sh build/mutant_proof/divider_term
+
+mutant-proof-divider-bad:
+	mkdir -p build
+	! MAX_ENERGY=589824 bash scripts/mutant_proof/divider_term.sh build/mutant_proof/divider_term_bad > build/mutant_proof_divider_bad.log 2>&1
+	grep -q '^MUTANT PROOF FAIL divider_term energy 589824: the term differs for operand_factor_q 0x90000' build/mutant_proof_divider_bad.log
 
 # ---------------------------------------------------------------- clock tree figures
 
@@ -219,7 +241,8 @@ signoff: views eco1
 
 own-checks: four-state four-state-bad scan-shift scan-shift-bad clock-tree clock-tree-bad \
             latency latency-bad idle-power idle-power-bad bus-plan bus-plan-bad port-paths views-check views-check-bad ir-map ir-map-bad check-floorplan check-floorplan-bad \
-            cts-clocks cts-clocks-bad hold-buffers hold-margin hold-margin-bad mutant-proof mutant-proof-bad
+            cts-clocks cts-clocks-bad hold-buffers hold-margin hold-margin-bad mutant-proof mutant-proof-bad \
+            mutant-proof-square-sum mutant-proof-square-sum-bad mutant-proof-divider mutant-proof-divider-bad
 
 # ---------------------------------------------------------------- continuous integration
 

@@ -15,7 +15,8 @@ ECO1_RELEASE := $(shell git ls-files rtl tb model tests/cases design.json 2>/dev
 
 .PHONY: eco1 eco1-sources eco1-synth eco1-function eco1-views eco1-signoff eco1-own-checks \
         eco1-four-state eco1-four-state-bad eco1-scan-shift eco1-latency eco1-idle-power eco1-clock-tree \
-        eco1-clock-tree-bad eco1-views-check eco1-lef-match eco1-lef-match-bad eco1-gate-slack eco1-mutant-proof
+        eco1-clock-tree-bad eco1-views-check eco1-lef-match eco1-lef-match-bad eco1-gate-slack eco1-mutant-proof \
+        eco1-mutant-proof-square-sum eco1-mutant-proof-divider
 
 eco1:          $(ECO1)/final.gds eco1-views
 eco1-sources:  $(ECO1)/design.json
@@ -114,7 +115,8 @@ eco1-signoff: eco1
 	  $(MAKE) -k eco1-own-checks && exit $$status
 
 eco1-own-checks: eco1-four-state eco1-four-state-bad eco1-scan-shift eco1-latency eco1-idle-power eco1-clock-tree \
-                 eco1-clock-tree-bad eco1-views-check eco1-lef-match eco1-lef-match-bad eco1-gate-slack eco1-mutant-proof
+                 eco1-clock-tree-bad eco1-views-check eco1-lef-match eco1-lef-match-bad eco1-gate-slack eco1-mutant-proof \
+                 eco1-mutant-proof-square-sum eco1-mutant-proof-divider
 
 # The patched RTL and the ECO netlist from an unknown start
 eco1-four-state: $(ECO1)/design.json $(ECO1)/final.odb
@@ -188,6 +190,13 @@ eco1-lef-match-bad: eco1-views
 # The reference store mutant on the patched control
 eco1-mutant-proof: $(ECO1)/design.json
 	RTL_DIR=$(ECO1)/rtl bash scripts/mutant_proof/run.sh build/mutant_proof/eco1
+
+# The error sum bit and the divider's carry-save term on the patched RTL
+eco1-mutant-proof-square-sum: $(ECO1)/design.json
+	RTL_DIR=$(ECO1)/rtl bash scripts/mutant_proof/square_sum.sh build/mutant_proof/eco1_square_sum
+
+eco1-mutant-proof-divider: $(ECO1)/design.json
+	RTL_DIR=$(ECO1)/rtl bash scripts/mutant_proof/divider_term.sh build/mutant_proof/eco1_divider_term
 
 # Setup slack at each gate point, before the ECO and after it, at SS
 eco1-gate-slack: $(ECO1)/final.odb

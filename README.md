@@ -220,16 +220,30 @@ Release 1.1's open items:
   lane 3 by up to 1.6 ps (`make eco1-clock-tree`, release side). The
   windows are checked before routing, and the lane 3 pair was not listed
   for release 1.1 until this check ran on the routed database.
-- Its surviving mutants, none of which can be caught at the ports: bit 34
-  of the error-energy carry-save sum is constant 1 (proved with Yosys
-  `sat -prove`), the divider's carry-save bit 29 needs a reference energy
-  above the largest possible (argued from the widths, with 300,000 random
-  operand pairs on a model of the tree), the reference-store enable in the
-  drain state differs only in states that no input sequence reaches (proved
-  by induction on the input register and control with Yosys `sat
-  -tempinduct` in `make mutant-proof`, and on the patched RTL in `make
-  eco1-mutant-proof`, where a mutant that the bench kills fails the same
-  proof), and a clock gate's test pin changes power only.
+- Its surviving mutants, none of which can be caught at the ports:
+  bit 34 of the error-energy carry-save sum stuck at 1, the divider's
+  carry-save bit 29, the reference-store enable in the drain state, and a
+  clock gate's test pin, which changes power only. Each of the first three
+  has a proof with Yosys `sat` on the RTL module, run by `make
+  mutant-proof-square-sum`, `mutant-proof-divider` and `mutant-proof`, and
+  on the patched RTL by the `eco1-` targets of the same names:
+  - Bit 34 of the tree is 1 for every error input (bit 33 as well), every
+    counted sum holds it by induction from a reset, and with the registers
+    shared every next state and output of the unit equals the mutant's.
+    With bit 32, which varies, the same proof fails (`make
+    mutant-proof-square-sum-bad`).
+  - The divider's mutant changes its term only for a factor of 589,824
+    (0x90000) or more. The proof assumes each layer's reference energy at
+    the divider's input to be at most 393,216 (12 subcarriers of two squared
+    8-bit parts), which the script derives from the estimator's RTL and
+    does not prove from it. Under that bound the factor registers stay
+    within it by induction, and every next state and output equals the
+    mutant's. With a bound of 589,824 the same proof fails (`make
+    mutant-proof-divider-bad`).
+  - The reference-store term differs only in states that no input sequence
+    reaches, which induction on the input register and control shows, and a
+    mutant that the bench kills fails the same proof (`make
+    mutant-proof-bad`).
 
 Release 1.0 of `mottramite_evm` is commit `3bad89c`, which holds the RTL of
 `53bc042` and the flow of `45c5912` and quotes the figures of run 23.
@@ -274,9 +288,9 @@ GNU patch, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HO
 | `make views` | The hand-off views in `build/mottramite_evm/views/`: Liberty at SS, TT and FF, SDC of `func` and `shift`, SPEF, with the GDS, LEF abstract and netlist beside them |
 | `make signoff` | Every result from a clean checkout to GDS and the views, release 1.1 and the ECO, the whole `signoff run` of each configuration, then the project's own scripts on each (`make own-checks`, `make eco1-own-checks`) |
 | `make eco1` | The ECO from `build/mottramite_evm/final.odb` to its GDS and views in `build/mottramite_evm_eco1/`: patched sources and synthesis, edit, detailed route, repair, fill, stream and views |
-| `make eco1-own-checks` | The own checks on the ECO: four-state runs, scan shift, latencies, idle power ratio, SRAM clock arrivals against release 1.1's, view checks, LEF against release 1.1's, gate-point slack and the reference-store mutant's proof on the patched RTL, with their failing cases |
+| `make eco1-own-checks` | The own checks on the ECO: four-state runs, scan shift, latencies, idle power ratio, SRAM clock arrivals against release 1.1's, view checks, LEF against release 1.1's, gate-point slack and the proofs of three surviving mutants on the patched RTL, with their failing cases |
 | `make eco1-function` | `signoff run` of the ECO's lock, design, bench, mutants and coverage |
-| `make own-checks` | Four-state run, scan shift, clock tree figures before and after routing, latencies, idle power ratio, bus plan, port paths, view checks, IR drop map, floorplan check and the proof of the reference-store mutant, each with its failing case |
+| `make own-checks` | Four-state run, scan shift, clock tree figures before and after routing, latencies, idle power ratio, bus plan, port paths, view checks, IR drop map, floorplan check and the proofs of three surviving mutants, each with its failing case |
 | `make test` | `signoff run` of lock, design, bench, mutants and coverage |
 | `make early` | `signoff run --early` on the placed database |
 | `make vectors` | Regenerates the model's vectors in `tests/cases/` |
