@@ -78,51 +78,29 @@ EOF
 
 # ---------------------------------------------------------------- next state of both copies
 
-# Two whole copies of the term tree are beyond the SAT solver. Each register
-# is turned into an input that both copies share and an output for its next
-# state, so the trees merge and only the mutated carry is left. Only register
-# outputs keep their names, or each alias of a register would become an input
-# of its own.
-cat > correspondence.ys <<EOF
-read_slang -D MAX_ENERGY=$max_energy evm_divider.sv evm_divider_mutant.sv divider_bound.sv --top evm_divider --top evm_divider_mutant
-proc
-flatten evm_divider evm_divider_mutant
-dffunmap
-opt_clean
-rename -hide w:* x:* %d t:\$dff %co:+[Q] w:* %i %d
-opt_clean
-expose -evert-dff evm_divider evm_divider_mutant
-chformal -lower
-chformal -assert2assume
-miter -equiv -flatten -make_outputs evm_divider evm_divider_mutant miter
-hierarchy -top miter
-opt -fast
-sat -verify -prove trigger 0 -set-assumes -show in_operand_factor_q.q,in_operand_byte_q.q,in_operand_high_q.q miter
-EOF
+{
+  echo "read_slang -D MAX_ENERGY=$max_energy evm_divider.sv evm_divider_mutant.sv divider_bound.sv --top evm_divider --top evm_divider_mutant"
+  sed 's/UNIT/evm_divider/g' "$here/correspondence.ys"
+  echo "sat -verify -prove trigger 0 -set-assumes -show in_operand_factor_q.q,in_operand_byte_q.q,in_operand_high_q.q miter"
+} > correspondence.ys
 
 # ---------------------------------------------------------------- proofs
 
-status=0
-yosys -q -l invariant.log invariant.ys > /dev/null 2>&1 || status=$?
-if ! grep -q 'Induction step proven: SUCCESS!' invariant.log || [ $status -ne 0 ]; then
-  if grep -q 'model found for base case: FAIL!' invariant.log; then
-    echo "MUTANT PROOF FAIL $label: a factor register exceeds $max_energy after reset"
-  else
-    echo "MUTANT PROOF FAIL $label: the factor proof did not complete (yosys status $status)"
-  fi
-  exit 1
+source "$here/steps.sh"
+
+if ! prove invariant.ys 'Induction step proven: SUCCESS!'; then
+  grep -q 'model found for base case: FAIL!' invariant.log &&
+    fail "a factor register exceeds $max_energy after reset"
+  fail "the factor proof did not complete (yosys status $yosys_status)"
 fi
 
-yosys -q -l correspondence.log correspondence.ys > /dev/null 2>&1 || status=$?
-if ! grep -q 'SAT proof finished - no model found: SUCCESS!' correspondence.log || [ $status -ne 0 ]; then
+if ! prove correspondence.ys 'SAT proof finished - no model found: SUCCESS!'; then
   if grep -q 'SAT proof finished - model found: FAIL!' correspondence.log; then
     factor=$(awk '$1 == "\\in_operand_factor_q.q" { print $3 }' correspondence.log)
     byte=$(awk '$1 == "\\in_operand_byte_q.q" { print $3 }' correspondence.log)
-    echo "MUTANT PROOF FAIL $label: the term differs for operand_factor_q 0x$factor and operand_byte_q 0x$byte"
-  else
-    echo "MUTANT PROOF FAIL $label: the equivalence proof did not complete (yosys status $status)"
+    fail "the term differs for operand_factor_q 0x$factor and operand_byte_q 0x$byte"
   fi
-  exit 1
+  fail "the equivalence proof did not complete (yosys status $yosys_status)"
 fi
 
 echo "MUTANT PROOF PASS $label: every next state and output is equal while each layer's reference energy is at most $max_energy"

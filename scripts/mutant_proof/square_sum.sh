@@ -59,61 +59,35 @@ EOF
 
 # ---------------------------------------------------------------- next state of both copies
 
-# Two whole copies of the reduction tree are beyond the SAT solver. Each
-# register is turned into an input that both copies share and an output for
-# its next state, so the trees merge and only the changed read is left. Only
-# register outputs keep their names, or each alias of a register would become
-# an input of its own.
-cat > correspondence.ys <<EOF
-read_slang -D SUM_BIT=$bit evm_error.sv evm_error_mutant.sv square_sum_check.sv --top evm_error --top evm_error_mutant
-proc
-flatten evm_error evm_error_mutant
-dffunmap
-opt_clean
-rename -hide w:* x:* %d t:\$dff %co:+[Q] w:* %i %d
-opt_clean
-expose -evert-dff evm_error evm_error_mutant
-chformal -lower
-chformal -assert2assume
-miter -equiv -flatten -make_outputs evm_error evm_error_mutant miter
-hierarchy -top miter
-opt -fast
-sat -verify -prove trigger 0 -set-assumes miter
-EOF
+{
+  echo "read_slang -D SUM_BIT=$bit evm_error.sv evm_error_mutant.sv square_sum_check.sv --top evm_error --top evm_error_mutant"
+  sed 's/UNIT/evm_error/g' "$here/correspondence.ys"
+  echo "sat -verify -prove trigger 0 -set-assumes miter"
+} > correspondence.ys
 
 # ---------------------------------------------------------------- proofs
 
-status=0
-yosys -q -l claim.log claim.ys > /dev/null 2>&1 || status=$?
-if ! grep -q 'SAT proof finished - no model found: SUCCESS!' claim.log || [ $status -ne 0 ]; then
+source "$here/steps.sh"
+
+if ! prove claim.ys 'SAT proof finished - no model found: SUCCESS!'; then
   if grep -q 'SAT proof finished - model found: FAIL!' claim.log; then
     error_i=$(awk '$1 == "1" && $2 == "\\error_i" { print $4 }' claim.log)
     error_q=$(awk '$1 == "1" && $2 == "\\error_q" { print $4 }' claim.log)
-    echo "MUTANT PROOF FAIL $label: tree bit $bit is 0 for error_i 0x$error_i and error_q 0x$error_q"
-  else
-    echo "MUTANT PROOF FAIL $label: the tree proof did not complete (yosys status $status)"
+    fail "tree bit $bit is 0 for error_i 0x$error_i and error_q 0x$error_q"
   fi
-  exit 1
+  fail "the tree proof did not complete (yosys status $yosys_status)"
 fi
 
-yosys -q -l invariant.log invariant.ys > /dev/null 2>&1 || status=$?
-if ! grep -q 'Induction step proven: SUCCESS!' invariant.log || [ $status -ne 0 ]; then
-  if grep -q 'model found for base case: FAIL!' invariant.log; then
-    echo "MUTANT PROOF FAIL $label: a counted product leaves bit $bit at 0 after reset"
-  else
-    echo "MUTANT PROOF FAIL $label: the register proof did not complete (yosys status $status)"
-  fi
-  exit 1
+if ! prove invariant.ys 'Induction step proven: SUCCESS!'; then
+  grep -q 'model found for base case: FAIL!' invariant.log &&
+    fail "a counted product leaves bit $bit at 0 after reset"
+  fail "the register proof did not complete (yosys status $yosys_status)"
 fi
 
-yosys -q -l correspondence.log correspondence.ys > /dev/null 2>&1 || status=$?
-if ! grep -q 'SAT proof finished - no model found: SUCCESS!' correspondence.log || [ $status -ne 0 ]; then
-  if grep -q 'SAT proof finished - model found: FAIL!' correspondence.log; then
-    echo "MUTANT PROOF FAIL $label: a next state or output of the error unit differs"
-  else
-    echo "MUTANT PROOF FAIL $label: the equivalence proof did not complete (yosys status $status)"
-  fi
-  exit 1
+if ! prove correspondence.ys 'SAT proof finished - no model found: SUCCESS!'; then
+  grep -q 'SAT proof finished - model found: FAIL!' correspondence.log &&
+    fail "a next state or output of the error unit differs"
+  fail "the equivalence proof did not complete (yosys status $yosys_status)"
 fi
 
 echo "MUTANT PROOF PASS $label: tree bit $bit is 1 for every error_i and error_q, every counted sum holds it, and every next state and output is equal"
