@@ -95,7 +95,9 @@ add. The block's analysis assumes 5 mW for each of the 24 macros and the
 standard-cell power of the sign-off run, 186.7 mW in all at TT on the
 workload. It found 1.29% (9.06 mV) on VDD and 1.27% (8.87 mV) on VSS in run
 23, with the worst drops at weight banks of lanes 2 and 1, fed over the block's
-16 M9 pin shapes of each rail. The map is ``runs/ir_drop.png``.
+16 M9 pin shapes of each rail. Releases 1.1 and 1.2 give the same figures
+(runs 36 and 40). The map ``runs/ir_drop.png`` is drawn from run 40's
+release 1.1 tables.
 
 6 Software
 ==========

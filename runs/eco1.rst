@@ -43,6 +43,8 @@ Run    Reached                                     Outcome
                                                    exception) and ``record``
 36     ``make signoff``                            ``signoff run --record`` and ``--release``:
                                                    SIGNOFF PASS
+40     ``make signoff`` from an empty build        SIGNOFF PASS of both configurations,
+       folder, release 1.1 from synthesis          every item as in run 36 (section 9)
 =====  ==========================================  ==========================================
 
 2 Gate points
@@ -381,3 +383,59 @@ The second line is the failing case, a mutant with ``beat_valid`` stuck at
 1 in the same term, which the bench kills. The CLEAR row survivor was not
 given a proof, since it changes only the order of CLEAR's writes, which the
 specification leaves free.
+
+9 Rebuild from an empty build folder
+====================================
+
+Run 40 is ``make signoff`` at eight threads from a clean checkout of
+``1b45ea8``, which differs from release 1.2's commit ``50e49cc`` in
+documents only, into an empty build folder. It built release 1.1 from
+synthesis, the ECO on its ``final.odb``, both sets of views, both sign-off
+runs and both sets of own checks, and make ended with status 0 after
+3 h 45 min. Release 1.1's flow took 1 h 39 min to its GDS, and
+``eco_time.txt`` gives 2,080 s from release 1.1's ``final.odb`` to the
+ECO's GDS. The largest process held 15.2 GB.
+
+.. code-block:: text
+
+   SIGNOFF PASS mottramite_evm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mottramite_evm_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   ECO time from the release database to GDS: 2080 s
+
+The lock is not applicable there, since the checkout has no locked copies
+beside it. The synthesized netlist and every database up to detailed
+placement were equal to run 30's byte for byte. The tree stage's mirroring
+pass then turned one hold buffer differently (``hold17447``, MY against R0):
+
+.. code-block:: text
+
+   run 30  [INFO DPL-0020] Mirrored 23423 instances
+   run 40  [INFO DPL-0020] Mirrored 23424 instances
+
+Every later stage gave the same router violation counts, and in release
+1.1's ``final.odb`` every cell stands in the same place and orientation as
+in run 30. The ECO's edit reported the same lines, and its repair round
+again added six hold buffers. Every item of both sign-off runs reads as in
+run 36's, apart from folder names, so the figures of sections 2 and 5
+stand for run 40 too. The own checks gave the same figures, among them
+scan shift through nine chains of 5,894 flip-flops, latencies of 13 and
+3 cycles and an idle ratio of 11.16% at TT. ``make mutant-proof``,
+``mutant-proof-bad`` and ``eco1-mutant-proof`` ran inside ``make signoff``
+for the first time here.
+
+Two release 1.1 survivors that the patched RTL keeps gained proofs at
+``fe2929d``, after run 40. They were run on their own on run 40's checkout,
+on the release and the patched RTL:
+
+.. code-block:: text
+
+   MUTANT PROOF PASS square_sum bit 34: tree bit 34 is 1 for every error_i and error_q, every counted sum holds it, and every next state and output is equal
+   MUTANT PROOF PASS divider_term energy 393216: every next state and output is equal while each layer's reference energy is at most 393216
+
+Their failing cases, bit 32 of the sum and a reference energy bound of
+589,824, failed as they must. The divider's proof assumes the bound at the
+divider's input, and derives it from the estimator's RTL (12 subcarriers of
+two squared 8-bit parts) without proving it there.
+
+``make ir-map`` wrote ``runs/ir_drop.png`` again from run 40's release 1.1
+tables, which are equal to run 36's. The map committed before was run 23's.

@@ -106,6 +106,9 @@ Run    RTL                     Flow                Stage       WNS clk    TNS   
        the added tests                             netlists                                                                                    section 8
 39     ``eco/eco1`` at         run 36's build      release    +18.8      0.0        +8.3       --          0    8,334          52.1    5.4    ``eco1.rst``,
        ``50e49cc``                                 sign-off                                                                                    section 8
+40     ``eco/eco1`` at         ``1b45ea8``         synthesis  +18.8      0.0        +8.3       --          0    8,334          52.1    5.4    ``eco1.rst``,
+       ``1b45ea8``                                 to ECO                                                                                      section 9
+                                                   sign-off
 =====  ======================  ==================  ==========  =========  =========  =========  ==========  ===  =============  ======  =====  ===========================
 
 Run 4 is ``bash .ci/run`` on a clean checkout of ``fa8bebd`` with an empty
@@ -189,7 +192,11 @@ command's lock, design, bench, mutants, coverage and gatesim checks of the
 ECO configuration with the tests added to ``test=layers`` after the
 release, on run 36's build, which those tests do not change. Run 39 is
 ``signoff run --release`` of both configurations at ``50e49cc`` on run 36's
-build, and gave SIGNOFF PASS for each.
+build, and gave SIGNOFF PASS for each. Run 40 is ``make signoff`` from a
+clean checkout of ``1b45ea8`` into an empty build folder, which built
+release 1.1 from synthesis and the ECO on it. Every item of its two
+sign-off runs reads as in run 36's sign-off runs on run 30's and run 36's
+databases, apart from folder names.
 
 2 Current layout
 ================

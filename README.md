@@ -18,7 +18,8 @@ The picture is the routed database of run 30 (`runs/runs.rst`), release
 signal layers M2 (light blue) to M7 (red) over the weight banks in four lane
 columns and the grid macros in the two back-end columns. The supply grid is
 left out of the picture. It is written by `make layout-image`, and the IR
-drop map `runs/ir_drop.png` by `make ir-map` from the sign-off run's tables.
+drop map `runs/ir_drop.png` by `make ir-map` from the tables of run 40's
+release 1.1 sign-off run.
 
 ## Targets and results
 
@@ -28,7 +29,10 @@ ECO stages ran at `515794c` on run 30's release database, and its sign-off
 and own checks at `21eb05e`, which changed no stage input (`runs/eco1.rst`).
 Run 39 is the `--release` run of both configurations at `50e49cc` on the
 same build, with the tests added to the patched testbench after the
-release.
+release. Run 40 is `make signoff` from a clean checkout of `1b45ea8` into
+an empty build folder, which built release 1.1 from synthesis and the ECO
+on it. Every item of its two sign-off runs reads as in run 36's, so each
+figure below stands for run 40 as well.
 Timing is sign-off's, with extracted parasitics, 5% OCV and the
 uncertainties, in both modes at SS (0.63 V, 100 C), TT and FF. The SRAM has
 a typical-only view, so every slack that crosses a macro, the macro power
@@ -118,9 +122,16 @@ SRAM clock arrivals at SS, TT and FF against release 1.1's, the view checks,
 the LEF's size and pins against release 1.1's, and the slack at each gate
 point. The second start of `make signoff` took 2 h 7 min, of which the
 ECO's stages took about 33 minutes.
-`make mutant-proof`, `mutant-proof-bad` and `eco1-mutant-proof`, which
-joined the own checks at `50e49cc`, were run on their own there and not
-yet inside a `make signoff` run.
+
+Run 40 took 3 h 45 min at eight threads from an empty build folder: 1 h
+39 min for release 1.1's flow to its GDS, 34 min 40 s for the ECO from
+release 1.1's `final.odb` to its GDS, and the rest for the views, both
+sign-off runs and both sets of own checks, all of which passed, with
+`make mutant-proof`, `mutant-proof-bad` and `eco1-mutant-proof` inside
+`make signoff` for the first time. Both sign-off runs gave the verdicts
+above. The proofs of the error-sum and divider survivors joined the own
+checks after run 40, at `fe2929d`, and were run on their own on run 40's
+checkout and build, where each passed and each failing case failed.
 
 After the release, `test=layers` gained both resets together while
 armed, a fabric reset in each `hclk` cycle and a core reset in each `clk`
@@ -255,6 +266,7 @@ Release 1.0 of `mottramite_evm` is commit `3bad89c`, which holds the RTL of
 
 Each release builds from its own checkout with `make signoff`, release 1.2
 on top of release 1.1's database, which the same checkout builds first.
+Run 40 did so from an empty build folder.
 
 ## Layout of the repository
 
