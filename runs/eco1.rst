@@ -45,6 +45,7 @@ Run    Reached                                     Outcome
                                                    SIGNOFF PASS
 40     ``make signoff`` from an empty build        SIGNOFF PASS of both configurations,
        folder, release 1.1 from synthesis          every item as in run 36 (section 9)
+41     ``--release`` on run 40's build             SIGNOFF PASS of both configurations
 =====  ==========================================  ==========================================
 
 2 Gate points
@@ -433,9 +434,19 @@ on the release and the patched RTL:
    MUTANT PROOF PASS divider_term energy 393216: every next state and output is equal while each layer's reference energy is at most 393216
 
 Their failing cases, bit 32 of the sum and a reference energy bound of
-589,824, failed as they must. The divider's proof assumes the bound at the
+589,824, failed as they must. The scripts were reshaped at ``7a5c363``,
+with the shared steps in ``correspondence.ys`` and ``steps.sh``, and gave
+the same lines again. The divider's proof assumes the bound at the
 divider's input, and derives it from the estimator's RTL (12 subcarriers of
 two squared 8-bit parts) without proving it there.
+
+Run 41 is ``signoff run --release`` of both configurations on a checkout
+of ``fe2929d`` with run 40's build, run side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS mottramite_evm_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``make ir-map`` wrote ``runs/ir_drop.png`` again from run 40's release 1.1
 tables, which are equal to run 36's. The map committed before was run 23's.

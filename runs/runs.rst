@@ -109,6 +109,8 @@ Run    RTL                     Flow                Stage       WNS clk    TNS   
 40     ``eco/eco1`` at         ``1b45ea8``         synthesis  +18.8      0.0        +8.3       --          0    8,334          52.1    5.4    ``eco1.rst``,
        ``1b45ea8``                                 to ECO                                                                                      section 9
                                                    sign-off
+41     ``eco/eco1`` at         run 40's build      release    +18.8      0.0        +8.3       --          0    8,334          52.1    5.4    ``eco1.rst``,
+       ``fe2929d``                                 sign-off                                                                                    section 9
 =====  ======================  ==================  ==========  =========  =========  =========  ==========  ===  =============  ======  =====  ===========================
 
 Run 4 is ``bash .ci/run`` on a clean checkout of ``fa8bebd`` with an empty
@@ -196,7 +198,9 @@ build, and gave SIGNOFF PASS for each. Run 40 is ``make signoff`` from a
 clean checkout of ``1b45ea8`` into an empty build folder, which built
 release 1.1 from synthesis and the ECO on it. Every item of its two
 sign-off runs reads as in run 36's sign-off runs on run 30's and run 36's
-databases, apart from folder names.
+databases, apart from folder names. Run 41 is ``signoff run --release`` of both
+configurations at ``fe2929d`` on run 40's build, and gave SIGNOFF PASS for
+each.
 
 2 Current layout
 ================

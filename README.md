@@ -132,6 +132,11 @@ sign-off runs and both sets of own checks, all of which passed, with
 above. The proofs of the error-sum and divider survivors joined the own
 checks after run 40, at `fe2929d`, and were run on their own on run 40's
 checkout and build, where each passed and each failing case failed.
+`signoff run --release` of both configurations at `fe2929d` on run 40's
+build gave (run 41):
+
+    SIGNOFF PASS mottramite_evm_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 After the release, `test=layers` gained both resets together while
 armed, a fabric reset in each `hclk` cycle and a core reset in each `clk`
