@@ -12,12 +12,12 @@ SIGNOFF    ?= signoff
         own-checks clock-tree clock-tree-bad scan-shift scan-shift-bad ir-map ir-map-bad \
         latency latency-bad idle-power idle-power-bad bus-plan bus-plan-bad port-paths views-check views-check-bad \
         hold-buffers hold-margin hold-margin-bad cts-clocks cts-clocks-bad mutant-proof mutant-proof-bad \
-        mutant-proof-square-sum mutant-proof-square-sum-bad mutant-proof-divider mutant-proof-divider-bad
+        mutant-proof-square-sum mutant-proof-square-sum-bad mutant-proof-divider mutant-proof-divider-bad \
+        lef-match lef-match-bad sram-windows sram-windows-bad
 
 all: place
 
 include flow/flow.mk
-include eco/eco1/eco1.mk
 
 # ---------------------------------------------------------------- verification
 
@@ -156,6 +156,39 @@ views-check-bad: views
 	grep '^VIEWS FAIL lef_pin_positions .*obs_tvalid' $(BUILD_DIR)/views_check_bad.log
 	grep '^VIEWS FAIL lib_SS_pins .*obs_tlast absent in the Liberty' $(BUILD_DIR)/views_check_bad.log
 
+# The abstract's size and pins against release 1.2's table
+LEF_TABLE := tests/cases/release_1_2_pins.txt
+
+lef-match: $(BUILD_DIR)/final.odb
+	python3 scripts/lef_pins.py $(BUILD_DIR)/final.lef $(LEF_TABLE) --check
+
+# An abstract with one pin moved must fail the comparison.
+lef-match-bad: views
+	python3 tests/cases/break_view.py $(BUILD_DIR) $(BUILD_DIR)/views_bad > $(BUILD_DIR)/views_bad.log 2>&1
+	! python3 scripts/lef_pins.py $(BUILD_DIR)/views_bad/final.lef $(LEF_TABLE) --check > $(BUILD_DIR)/lef_match_bad.log 2>&1
+	grep -q '^LEF FAIL pin obs_tvalid' $(BUILD_DIR)/lef_match_bad.log
+
+# ---------------------------------------------------------------- routed SRAM arrivals
+
+# The windows keep 50 ps for routing, so routed arrivals are reported
+# against them and sign-off's setup and hold into the macros are the bar.
+# Every SRAM must have an arrival, and any other failure stops the report.
+define sram_report
+	env CLOCK_DB=$(BUILD_DIR)/final.odb CLOCK_SPEF=$(BUILD_DIR)/final.spef CLOCK_CORNER=$(1) CLOCK_SRAM_WINDOWS="$(2)" \
+	  $(OPENROAD) scripts/clock_tree.tcl > $(3) 2>&1; \
+	  grep -E '^(SRAM|FAIL SRAM .* outside the window|FIGURE .*sram)' $(3); \
+	  test "$$(grep -c '^SRAM ' $(3))" -eq 24 && ! grep '^FAIL' $(3) | grep -v 'outside the window' && grep -q '^CLOCK TREE' $(3)
+endef
+
+sram-windows: $(BUILD_DIR)/final.odb
+	$(call sram_report,slow,$(SRAM_WINDOWS_SS),$(BUILD_DIR)/sram_windows_slow.log)
+	$(call sram_report,fast,$(SRAM_WINDOWS_FF),$(BUILD_DIR)/sram_windows_fast.log)
+
+# Without the window of grid_sum the report must fail.
+sram-windows-bad: $(BUILD_DIR)/final.odb
+	! { $(call sram_report,slow,$(subst grid_sum {-3 265},,$(SRAM_WINDOWS_SS)),$(BUILD_DIR)/sram_windows_bad.log); } > /dev/null
+	grep -q '^FAIL SRAM window of column grid_sum is not given' $(BUILD_DIR)/sram_windows_bad.log
+
 # ---------------------------------------------------------------- bus plan and port paths
 
 # Stations, layers and repeaters of the long buses in the routed database,
@@ -228,21 +261,21 @@ ir-map-bad: $(BUILD_DIR)/final.odb
 
 # ---------------------------------------------------------------- sign-off
 
-# Every result from the sources to GDS and the hand-off views, release and
-# ECO, the whole sign-off run of each, then the project's own scripts on
-# each. A failing run or script does not stop the others.
-signoff: views eco1
+# Every result from the sources to GDS and the hand-off views, the whole
+# sign-off run, then the project's own scripts. A failing run or script
+# does not stop the others.
+signoff: views
 	mkdir -p build/signoff
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/$(TOP) > build/signoff/$(TOP).log 2>&1; \
 	  status=$$?; tail -n 60 build/signoff/$(TOP).log; \
 	  $(MAKE) -k own-checks || status=1; \
-	  $(MAKE) -k eco1-signoff || status=1; \
 	  exit $$status
 
 own-checks: four-state four-state-bad scan-shift scan-shift-bad clock-tree clock-tree-bad \
             latency latency-bad idle-power idle-power-bad bus-plan bus-plan-bad port-paths views-check views-check-bad ir-map ir-map-bad check-floorplan check-floorplan-bad \
             cts-clocks cts-clocks-bad hold-buffers hold-margin hold-margin-bad mutant-proof mutant-proof-bad \
-            mutant-proof-square-sum mutant-proof-square-sum-bad mutant-proof-divider mutant-proof-divider-bad
+            mutant-proof-square-sum mutant-proof-square-sum-bad mutant-proof-divider mutant-proof-divider-bad \
+            lef-match lef-match-bad sram-windows sram-windows-bad
 
 # ---------------------------------------------------------------- continuous integration
 

@@ -65,7 +65,12 @@
       "tests/cases/workload_expected.hex",
       "tests/cases/arith_combine.hex",
       "tests/cases/arith_gain.hex",
-      "tests/cases/arith_error.hex"
+      "tests/cases/arith_error.hex",
+      "tests/cases/layers_setup.hex",
+      "tests/cases/layers_weights.hex",
+      "tests/cases/layers_obs.hex",
+      "tests/cases/layers_ref.hex",
+      "tests/cases/layers_expected.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -79,7 +84,8 @@
       "+test=small",
       "+test=wide",
       "+test=core_reset +seed=1",
-      "+test=host_reset +seed=2"
+      "+test=host_reset +seed=2",
+      "+test=layers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,6 +12,7 @@ module evm_cdc
   input  logic [3:0]             command,
   output logic                   command_busy,
   input  logic [3:0]             register_yshift,
+  input  logic [3:0]             register_layer_disable,
   input  logic [15:0]            register_corr_threshold,
   input  logic [19:0]            register_energy_threshold,
   input  logic                   grid_fetch,
@@ -29,6 +30,7 @@ module evm_cdc
   output logic                   command_clear,
   output logic                   command_swap,
   output logic [3:0]             config_yshift,
+  output logic [3:0]             config_layer_disable,
   output logic [15:0]            config_corr_threshold,
   output logic [19:0]            config_energy_threshold,
   output logic                   grid_read_request,
@@ -47,6 +49,7 @@ module evm_cdc
   logic        command_request_q;
   logic [3:0]  command_hold_q;
   logic [3:0]  yshift_hold_q;
+  logic [3:0]  layer_disable_hold_q;
   logic [15:0] corr_threshold_hold_q;
   logic [19:0] energy_threshold_hold_q;
   logic        command_ack;
@@ -56,6 +59,7 @@ module evm_cdc
   logic [3:0]  command_taken_q;
   logic [3:0]  command_pulse_q;
   logic [3:0]  config_yshift_q;
+  logic [3:0]  config_layer_disable_q;
   logic [15:0] config_corr_threshold_q;
   logic [19:0] config_energy_threshold_q;
 
@@ -76,6 +80,7 @@ module evm_cdc
     end
     if (command_valid & command[0]) begin
       yshift_hold_q           <= register_yshift;
+      layer_disable_hold_q    <= register_layer_disable;
       corr_threshold_hold_q   <= register_corr_threshold;
       energy_threshold_hold_q <= register_energy_threshold;
     end
@@ -117,6 +122,7 @@ module evm_cdc
   always_ff @(posedge clk) begin
     if (command_edge & command_hold_q[0]) begin
       config_yshift_q           <= yshift_hold_q;
+      config_layer_disable_q    <= layer_disable_hold_q;
       config_corr_threshold_q   <= corr_threshold_hold_q;
       config_energy_threshold_q <= energy_threshold_hold_q;
     end
@@ -127,6 +133,7 @@ module evm_cdc
   assign command_clear           = command_pulse_q[2];
   assign command_swap            = command_pulse_q[3];
   assign config_yshift           = config_yshift_q;
+  assign config_layer_disable    = config_layer_disable_q;
   assign config_corr_threshold   = config_corr_threshold_q;
   assign config_energy_threshold = config_energy_threshold_q;
 

@@ -12,6 +12,7 @@ module evm_ctrl (
   input  logic        command_clear,
   input  logic        command_swap,
   input  logic [3:0]  config_yshift,
+  input  logic [3:0]  config_layer_disable,
   input  logic [15:0] config_corr_threshold,
   input  logic [19:0] config_energy_threshold,
   input  logic        host_reset,
@@ -49,6 +50,7 @@ module evm_ctrl (
   input  logic        clear_busy,
   input  logic        event_clear_done,
   input  logic        event_saturated,
+  input  logic        saturated_enable,
   input  logic        event_rb_invalid,
   input  logic        event_load_error,
 
@@ -71,6 +73,7 @@ module evm_ctrl (
   output logic        clear_start,
 
   output logic [3:0]  core_yshift,
+  output logic [3:0]  core_layer_disable,
   output logic [15:0] core_corr_threshold,
   output logic [19:0] core_energy_threshold,
 
@@ -148,22 +151,26 @@ module evm_ctrl (
   // ---------------------------------------------------------------- configuration copy
 
   logic [3:0]  yshift_q;
+  logic [3:0]  layer_disable_q;
   logic [15:0] corr_threshold_q;
   logic [19:0] energy_threshold_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       yshift_q           <= '0;
+      layer_disable_q    <= '0;
       corr_threshold_q   <= 16'd1;
       energy_threshold_q <= 20'd1;
     end else if (arm_accept) begin
       yshift_q           <= config_yshift;
+      layer_disable_q    <= config_layer_disable;
       corr_threshold_q   <= (config_corr_threshold == '0) ? 16'd1 : config_corr_threshold;
       energy_threshold_q <= config_energy_threshold;
     end
   end
 
   assign core_yshift           = yshift_q;
+  assign core_layer_disable    = layer_disable_q;
   assign core_corr_threshold   = corr_threshold_q;
   assign core_energy_threshold = energy_threshold_q;
 
@@ -323,7 +330,7 @@ module evm_ctrl (
   always_comb begin
     core_events                    = '0;
     core_events[EVENT_ALIGN_ERROR] = align_error_q;
-    core_events[EVENT_SATURATED]   = event_saturated;
+    core_events[EVENT_SATURATED]   = event_saturated & saturated_enable;
     core_events[EVENT_RB_INVALID]  = event_rb_invalid;
     core_events[EVENT_LOAD_ERROR]  = event_load_error;
     core_events[EVENT_DISARMED]    = disarmed_q;

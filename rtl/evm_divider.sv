@@ -16,8 +16,10 @@ module evm_divider (
   input  logic [119:0] rb_corr_q,
   input  logic [79:0]  rb_energy,
   input  logic         chest_busy,
+  input  logic [3:0]   layer_disable,
 
   output logic [3:0]   estimate_write,
+  output logic [3:0]   estimate_write_enable,
   output logic [7:0]   estimate_write_rb,
   output logic [63:0]  estimate_write_data,
   output logic         gains_pending,
@@ -335,6 +337,7 @@ module evm_divider (
   // --------------------------------------------------------------------------
 
   logic [3:0]  write_q;
+  logic [3:0]  write_enable_q;
   logic [63:0] word_q;
   logic        invalid_event_q;
 
@@ -350,10 +353,12 @@ module evm_divider (
       step_q          <= 4'd0;
       layer_q         <= 2'd0;
       write_q         <= 4'd0;
+      write_enable_q  <= 4'd0;
       invalid_event_q <= 1'b0;
     end else begin
       write_q         <= layer_done ? 4'(1 << layer_q) : 4'd0;
-      invalid_event_q <= (state_q == NORMALIZE) & invalid;
+      write_enable_q  <= layer_done ? 4'(1 << layer_q) & ~layer_disable : 4'd0;
+      invalid_event_q <= (state_q == NORMALIZE) & invalid & ~layer_disable[layer_q];
 
       if (step_last) begin
         step_q <= 4'd0;
@@ -395,7 +400,8 @@ module evm_divider (
     end
   end
 
-  assign estimate_write      = write_q;
+  assign estimate_write        = write_q;
+  assign estimate_write_enable = write_enable_q;
   assign estimate_write_rb   = held_rb_q;
   assign estimate_write_data = word_q;
   assign busy                = (state_q != IDLE) | (write_q != 4'd0);

@@ -21,13 +21,16 @@ module evm_error (
   input  logic [3:0]   gain_invalid,
   input  logic         equalizer_busy,
   input  logic         divider_busy,
+  input  logic [3:0]   layer_disable,
 
   output logic [3:0]   sum_read,
   output logic [3:0]   sum_write,
+  output logic [3:0]   sum_write_enable,
   output logic [63:0]  sum_write_data,
   input  logic [255:0] sum_read_data,
 
   output logic         event_saturated,
+  output logic         saturated_enable,
   output logic         back_end_busy
 );
 
@@ -208,8 +211,10 @@ module evm_error (
   logic [31:0] error_word;
   logic [31:0] ref_word;
   logic [3:0]  write_q;
+  logic [3:0]  write_enable_q;
   logic [63:0] write_data_q;
   logic        saturated_q;
+  logic        saturated_enable_q;
 
   assign error_total = 36'(stored_q[31:0]) + 36'(error_sum_q[3]);
   assign ref_total   = 33'(stored_q[63:32]) + 33'(ref_sum_q[3]);
@@ -225,17 +230,23 @@ module evm_error (
   // A part at its limit is flagged from the word being written
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_q     <= 4'd0;
-      saturated_q <= 1'b0;
+      write_q            <= 4'd0;
+      write_enable_q     <= 4'd0;
+      saturated_q        <= 1'b0;
+      saturated_enable_q <= 1'b0;
     end else begin
-      write_q     <= sum_update_q ? 4'(1 << sum_layer_q) : 4'd0;
-      saturated_q <= (write_q != 4'd0) & ((&write_data_q[31:0]) | (&write_data_q[63:32]));
+      write_q            <= sum_update_q ? 4'(1 << sum_layer_q) : 4'd0;
+      write_enable_q     <= sum_update_q ? 4'(1 << sum_layer_q) & ~layer_disable : 4'd0;
+      saturated_q        <= (write_q != 4'd0) & ((&write_data_q[31:0]) | (&write_data_q[63:32]));
+      saturated_enable_q <= write_enable_q != 4'd0;
     end
   end
 
-  assign sum_write       = write_q;
+  assign sum_write        = write_q;
+  assign sum_write_enable = write_enable_q;
   assign sum_write_data  = write_data_q;
-  assign event_saturated = saturated_q;
+  assign event_saturated  = saturated_q;
+  assign saturated_enable = saturated_enable_q;
 
   // Covers a subcarrier from the cycle after its hand-off until its last
   // sum word is written, and the divider for as long as it holds an RB

@@ -13,6 +13,7 @@ module evm_grid (
   output logic         event_clear_done,
 
   input  logic [3:0]   estimate_write,
+  input  logic [3:0]   estimate_write_enable,
   input  logic [7:0]   estimate_write_rb,
   input  logic [63:0]  estimate_write_data,
   input  logic         estimate_read,
@@ -21,6 +22,7 @@ module evm_grid (
 
   input  logic [3:0]   sum_read,
   input  logic [3:0]   sum_write,
+  input  logic [3:0]   sum_write_enable,
   input  logic [7:0]   sum_rb,
   input  logic [63:0]  sum_write_data,
   output logic [255:0] sum_read_data,
@@ -132,12 +134,15 @@ module evm_grid (
   // Arbitration
   // --------------------------------------------------------------------------
 
+  // A disabled layer loses only its write enable. Its macro still sees the
+  // access with its address, so read data and host arbitration are the same
+  // as with the layer on.
   always_comb begin
     for (int layer = 0; layer < 4; layer++) begin
       datapath_access[layer]   = estimate_write[layer] | estimate_read;
       datapath_access[4+layer] = sum_read[layer] | sum_write[layer];
-      macro_write[layer]       = clearing_q | estimate_write[layer];
-      macro_write[4+layer]     = clearing_q | sum_write[layer];
+      macro_write[layer]       = clearing_q | estimate_write_enable[layer];
+      macro_write[4+layer]     = clearing_q | sum_write_enable[layer];
 
       if (clearing_q) begin
         macro_rb[layer] = clear_rb_q;

@@ -25,6 +25,7 @@ module evm_regs
   input  logic [63:0]            grid_word,
 
   output logic [3:0]             register_yshift,
+  output logic [3:0]             register_layer_disable,
   output logic [15:0]            register_corr_threshold,
   output logic [19:0]            register_energy_threshold,
   input  logic                   command_busy,
@@ -49,6 +50,7 @@ module evm_regs
   // --------------------------------------------------------------------------
 
   logic [3:0]  yshift_q;
+  logic [3:0]  layer_disable_q;
   logic [15:0] corr_threshold_q;
   logic [19:0] energy_threshold_q;
   logic        write_config;
@@ -62,11 +64,13 @@ module evm_regs
   always_ff @(posedge hclk) begin
     if (!reset_n) begin
       yshift_q           <= 4'd0;
+      layer_disable_q    <= 4'd0;
       corr_threshold_q   <= 16'd1;
       energy_threshold_q <= 20'd1;
     end else begin
       if (write_config & write_strobe[0]) begin
-        yshift_q <= write_data[3:0];
+        yshift_q        <= write_data[3:0];
+        layer_disable_q <= write_data[7:4];
       end
       if (write_corr_threshold & write_strobe[0]) begin
         corr_threshold_q[7:0] <= write_data[7:0];
@@ -87,6 +91,7 @@ module evm_regs
   end
 
   assign register_yshift           = yshift_q;
+  assign register_layer_disable    = layer_disable_q;
   assign register_corr_threshold   = corr_threshold_q;
   assign register_energy_threshold = energy_threshold_q;
 
@@ -164,7 +169,7 @@ module evm_regs
     case (register_index)
       INDEX_ID:               register_value = BLOCK_ID;
       INDEX_CTRL:             register_value = 32'd0;
-      INDEX_CONFIG:           register_value = {28'd0, yshift_q};
+      INDEX_CONFIG:           register_value = {24'd0, layer_disable_q, yshift_q};
       INDEX_CORR_THRESHOLD:   register_value = {16'd0, corr_threshold_q};
       INDEX_ENERGY_THRESHOLD: register_value = {12'd0, energy_threshold_q};
       INDEX_STATUS:           register_value = {{(31-CORE_STATUS){1'b0}}, command_busy, status};

@@ -120,6 +120,7 @@ module mottramite_evm (
   logic [3:0]                      command;
   logic                            command_busy;
   logic [3:0]                      register_yshift;
+  logic [3:0]                      register_layer_disable;
   logic [15:0]                     register_corr_threshold;
   logic [19:0]                     register_energy_threshold;
   logic [evm_pkg::EVENTS-1:0]      event_set;
@@ -131,6 +132,7 @@ module mottramite_evm (
   logic                            command_clear;
   logic                            command_swap;
   logic [3:0]                      config_yshift;
+  logic [3:0]                      config_layer_disable;
   logic [15:0]                     config_corr_threshold;
   logic [19:0]                     config_energy_threshold;
   logic                            grid_read_request;
@@ -192,6 +194,7 @@ module mottramite_evm (
     .grid_loaded               (grid_loaded),
     .grid_word                 (grid_word),
     .register_yshift           (register_yshift),
+    .register_layer_disable    (register_layer_disable),
     .register_corr_threshold   (register_corr_threshold),
     .register_energy_threshold (register_energy_threshold),
     .command_busy              (command_busy),
@@ -207,6 +210,7 @@ module mottramite_evm (
     .command                   (command),
     .command_busy              (command_busy),
     .register_yshift           (register_yshift),
+    .register_layer_disable    (register_layer_disable),
     .register_corr_threshold   (register_corr_threshold),
     .register_energy_threshold (register_energy_threshold),
     .grid_fetch                (grid_fetch),
@@ -223,6 +227,7 @@ module mottramite_evm (
     .command_clear             (command_clear),
     .command_swap              (command_swap),
     .config_yshift             (config_yshift),
+    .config_layer_disable      (config_layer_disable),
     .config_corr_threshold     (config_corr_threshold),
     .config_energy_threshold   (config_energy_threshold),
     .grid_read_request         (grid_read_request),
@@ -393,6 +398,7 @@ module mottramite_evm (
   logic         prefetch_valid;
   logic [7:0]   prefetch_rb;
   logic [3:0]   core_yshift;
+  logic [3:0]   core_layer_disable;
   logic [15:0]  core_corr_threshold;
   logic [19:0]  core_energy_threshold;
   logic         clear_start;
@@ -403,6 +409,7 @@ module mottramite_evm (
   logic         clear_busy;
   logic         event_clear_done;
   logic         event_saturated;
+  logic         saturated_enable;
   logic         event_rb_invalid;
 
   // --------------------------------------------------------------------------
@@ -607,6 +614,7 @@ module mottramite_evm (
     .command_clear           (command_clear),
     .command_swap            (command_swap),
     .config_yshift           (config_yshift),
+    .config_layer_disable    (config_layer_disable),
     .config_corr_threshold   (config_corr_threshold),
     .config_energy_threshold (config_energy_threshold),
     .host_reset              (host_reset),
@@ -640,6 +648,7 @@ module mottramite_evm (
     .clear_busy              (clear_busy),
     .event_clear_done        (event_clear_done),
     .event_saturated         (event_saturated),
+    .saturated_enable        (saturated_enable),
     .event_rb_invalid        (event_rb_invalid),
     .event_load_error        (event_load_error),
     .run                     (run),
@@ -660,6 +669,7 @@ module mottramite_evm (
     .datapath_enable         (datapath_enable),
     .clear_start             (clear_start),
     .core_yshift             (core_yshift),
+    .core_layer_disable      (core_layer_disable),
     .core_corr_threshold     (core_corr_threshold),
     .core_energy_threshold   (core_energy_threshold),
     .core_events             (core_events),
@@ -694,6 +704,7 @@ module mottramite_evm (
 
   // Grid accesses
   logic [3:0]   estimate_write;
+  logic [3:0]   estimate_write_enable;
   logic [7:0]   estimate_write_rb;
   logic [63:0]  estimate_write_data;
   logic         estimate_read;
@@ -701,6 +712,7 @@ module mottramite_evm (
   logic [255:0] estimate_read_data;
   logic [3:0]   sum_read;
   logic [3:0]   sum_write;
+  logic [3:0]   sum_write_enable;
   logic [63:0]  sum_write_data;
   logic [255:0] sum_read_data;
 
@@ -750,22 +762,24 @@ module mottramite_evm (
   );
 
   evm_divider u_divider (
-    .clk                 (divider_clk),
-    .reset_n             (core_reset_n),
-    .corr_threshold      (core_corr_threshold),
-    .energy_threshold    (core_energy_threshold),
-    .handoff_rb          (handoff_rb),
-    .rb_ready            (chest_ready),
-    .rb_corr_i           (chest_corr_i),
-    .rb_corr_q           (chest_corr_q),
-    .rb_energy           (chest_energy),
-    .chest_busy          (chest_busy),
-    .estimate_write      (estimate_write),
-    .estimate_write_rb   (estimate_write_rb),
-    .estimate_write_data (estimate_write_data),
-    .gains_pending       (gains_pending),
-    .busy                (divider_busy),
-    .event_rb_invalid    (event_rb_invalid)
+    .clk                   (divider_clk),
+    .reset_n               (core_reset_n),
+    .corr_threshold        (core_corr_threshold),
+    .energy_threshold      (core_energy_threshold),
+    .handoff_rb            (handoff_rb),
+    .rb_ready              (chest_ready),
+    .rb_corr_i             (chest_corr_i),
+    .rb_corr_q             (chest_corr_q),
+    .rb_energy             (chest_energy),
+    .chest_busy            (chest_busy),
+    .layer_disable         (core_layer_disable),
+    .estimate_write        (estimate_write),
+    .estimate_write_enable (estimate_write_enable),
+    .estimate_write_rb     (estimate_write_rb),
+    .estimate_write_data   (estimate_write_data),
+    .gains_pending         (gains_pending),
+    .busy                  (divider_busy),
+    .event_rb_invalid      (event_rb_invalid)
   );
 
   evm_error u_error (
@@ -784,37 +798,42 @@ module mottramite_evm (
     .gain_invalid     (gain_invalid),
     .equalizer_busy   (equalizer_busy),
     .divider_busy     (divider_busy),
+    .layer_disable    (core_layer_disable),
     .sum_read         (sum_read),
     .sum_write        (sum_write),
+    .sum_write_enable (sum_write_enable),
     .sum_write_data   (sum_write_data),
     .sum_read_data    (sum_read_data),
     .event_saturated  (event_saturated),
+    .saturated_enable (saturated_enable),
     .back_end_busy    (back_end_busy)
   );
 
   evm_grid u_grid (
-    .clk                 (clk),
-    .reset_n             (core_reset_n),
-    .scan_en             (scan_en),
-    .clear_start         (clear_start),
-    .clear_busy          (clear_busy),
-    .event_clear_done    (event_clear_done),
-    .estimate_write      (estimate_write),
-    .estimate_write_rb   (estimate_write_rb),
-    .estimate_write_data (estimate_write_data),
-    .estimate_read       (estimate_read),
-    .estimate_read_rb    (estimate_read_rb),
-    .estimate_read_data  (estimate_read_data),
-    .sum_read            (sum_read),
-    .sum_write           (sum_write),
-    .sum_rb              (handoff_rb),
-    .sum_write_data      (sum_write_data),
-    .sum_read_data       (sum_read_data),
-    .grid_read_request   (grid_read_request),
-    .grid_read_select    (grid_read_select),
-    .grid_read_rb        (grid_read_rb),
-    .grid_read_done      (grid_read_done),
-    .grid_read_data      (grid_read_data)
+    .clk                   (clk),
+    .reset_n               (core_reset_n),
+    .scan_en               (scan_en),
+    .clear_start           (clear_start),
+    .clear_busy            (clear_busy),
+    .event_clear_done      (event_clear_done),
+    .estimate_write        (estimate_write),
+    .estimate_write_enable (estimate_write_enable),
+    .estimate_write_rb     (estimate_write_rb),
+    .estimate_write_data   (estimate_write_data),
+    .estimate_read         (estimate_read),
+    .estimate_read_rb      (estimate_read_rb),
+    .estimate_read_data    (estimate_read_data),
+    .sum_read              (sum_read),
+    .sum_write             (sum_write),
+    .sum_write_enable      (sum_write_enable),
+    .sum_rb                (handoff_rb),
+    .sum_write_data        (sum_write_data),
+    .sum_read_data         (sum_read_data),
+    .grid_read_request     (grid_read_request),
+    .grid_read_select      (grid_read_select),
+    .grid_read_rb          (grid_read_rb),
+    .grid_read_done        (grid_read_done),
+    .grid_read_data        (grid_read_data)
   );
 
 endmodule

@@ -154,8 +154,9 @@ reason = "the core reset enters the reset synchronizers of clk and of hclk only"
 # synchronized toggle, while the sender keeps them still.
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cdc.command_hold_q", "u_cdc.yshift_hold_q", "u_cdc.energy_threshold_hold_q", "u_cdc.corr_threshold_hold_q"]
-reason = "the command and the configuration are held in hclk from the request toggle until the acknowledge returns, and clk takes them when the synchronized request toggles"
+from   = ["u_cdc.command_hold_q", "u_cdc.yshift_hold_q", "u_cdc.energy_threshold_hold_q", "u_cdc.corr_threshold_hold_q",
+          "u_cdc.layer_disable_hold_q"]
+reason = "the command and the configuration, layer disable included, are held in hclk from the request toggle until the acknowledge returns, and clk takes them when the synchronized request toggles"
 
 [[crossing]]
 scheme = "qualified"

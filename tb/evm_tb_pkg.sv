@@ -202,6 +202,7 @@ package evm_tb_pkg;
     int         yshift;
     longint     corr_threshold;
     longint     energy_threshold;
+    bit [3:0]   layer_disable;
     bit [6:0]   events;
     longint     last_corr_i[LAYERS][RB_MAX];
     longint     last_corr_q[LAYERS][RB_MAX];
@@ -237,6 +238,7 @@ package evm_tb_pkg;
       twin.yshift = yshift;
       twin.corr_threshold = corr_threshold;
       twin.energy_threshold = energy_threshold;
+      twin.layer_disable = layer_disable;
       twin.events = events;
       return twin;
     endfunction
@@ -253,6 +255,7 @@ package evm_tb_pkg;
       yshift = 0;
       corr_threshold = 1;
       energy_threshold = 1;
+      layer_disable = '0;
     endfunction
 
     function void weight_beat(bit [127:0] data, bit last);
@@ -291,13 +294,15 @@ package evm_tb_pkg;
       try_swap(0);
     endfunction
 
-    function void arm(int new_yshift, longint new_corr_threshold, longint new_energy_threshold);
+    function void arm(int new_yshift, longint new_corr_threshold, longint new_energy_threshold,
+                      bit [3:0] new_layer_disable = '0);
       /*verilator no_inline_task*/
       armed = 1;
       gains_valid = 0;
       yshift = new_yshift;
       corr_threshold = new_corr_threshold;
       energy_threshold = new_energy_threshold;
+      layer_disable = new_layer_disable;
     endfunction
 
     function void disarm();
@@ -392,10 +397,12 @@ package evm_tb_pkg;
             last_corr_i[layer][rb] = corr_i[layer];
             last_corr_q[layer][rb] = corr_q[layer];
             last_power[layer][rb] = power[layer];
-            estimate[layer][rb] = estimate_word(corr_i[layer], corr_q[layer], power[layer],
-                                                corr_threshold, energy_threshold);
-            if (estimate[layer][rb][63]) events[EVENT_RB_INVALID] = 1;
-          end else if (counted && !estimate[layer][rb][63]) begin
+            if (!layer_disable[layer]) begin
+              estimate[layer][rb] = estimate_word(corr_i[layer], corr_q[layer], power[layer],
+                                                  corr_threshold, energy_threshold);
+              if (estimate[layer][rb][63]) events[EVENT_RB_INVALID] = 1;
+            end
+          end else if (counted && !layer_disable[layer] && !estimate[layer][rb][63]) begin
             error_total = longint'(sums[layer][rb][31:0]) + error_sum[layer];
             reference_total = longint'(sums[layer][rb][63:32]) + reference_sum[layer];
             if (error_total >= SUM_LIMIT || reference_total >= SUM_LIMIT) events[EVENT_SATURATED] = 1;

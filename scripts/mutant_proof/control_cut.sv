@@ -22,10 +22,8 @@ module control_cut (
   input  logic [3:0]  config_yshift,
   input  logic [15:0] config_corr_threshold,
   input  logic [19:0] config_energy_threshold,
-`ifdef LAYER_DISABLE
   input  logic [3:0]  config_layer_disable,
   input  logic        saturated_enable,
-`endif
   input  logic        host_reset,
   input  logic        beat_last_antenna,
   input  logic        subcarrier_first,
@@ -87,9 +85,7 @@ module control_cut (
   output logic [19:0] core_energy_threshold,
   output logic [6:0]  core_events,
   output logic [4:0]  core_status,
-`ifdef LAYER_DISABLE
   output logic [3:0]  core_layer_disable,
-`endif
 
   // Mutant's store term evaluated on this copy
   output logic        store_mismatch
@@ -130,10 +126,8 @@ module control_cut (
     .config_yshift           (config_yshift),
     .config_corr_threshold   (config_corr_threshold),
     .config_energy_threshold (config_energy_threshold),
-`ifdef LAYER_DISABLE
     .config_layer_disable    (config_layer_disable),
     .saturated_enable        (saturated_enable),
-`endif
     .host_reset              (host_reset),
     .enter                   (enter),
     .head_last               (head_last),
@@ -188,9 +182,7 @@ module control_cut (
     .core_corr_threshold     (core_corr_threshold),
     .core_energy_threshold   (core_energy_threshold),
     .core_events             (core_events),
-`ifdef LAYER_DISABLE
     .core_layer_disable      (core_layer_disable),
-`endif
     .core_status             (core_status)
   );
 

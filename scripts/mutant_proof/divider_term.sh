@@ -16,8 +16,7 @@
 # hands it over after subcarrier 11, adding ref_square_i and ref_square_q on
 # each DMRS subcarrier. Both are squares of 8-bit signed reference parts, so
 # the sum is at most 12 x 2 x 128^2 = 393216. MAX_ENERGY=589824 must make the
-# proof fail. RTL_DIR names another copy of the RTL, such as the ECO's
-# patched one.
+# proof fail. RTL_DIR names another copy of the RTL.
 set -euo pipefail
 
 work=$1

@@ -26,6 +26,7 @@ sat -verify -tempinduct -prove trigger 0 \
     -prove gold.u_ctrl.dmrs_handed_q gate.u_ctrl.dmrs_handed_q \
     -prove gold.u_ctrl.dmrs_wait_q gate.u_ctrl.dmrs_wait_q \
     -prove gold.u_ctrl.energy_threshold_q gate.u_ctrl.energy_threshold_q \
+    -prove gold.u_ctrl.layer_disable_q gate.u_ctrl.layer_disable_q \
     -prove gold.u_ctrl.gains_valid_q gate.u_ctrl.gains_valid_q \
     -prove gold.u_ctrl.state_q gate.u_ctrl.state_q \
     -prove gold.u_ctrl.status_q gate.u_ctrl.status_q \

@@ -6,7 +6,7 @@
 
 # MUTANT=store proves the surviving mutant equivalent. MUTANT=control plants
 # a mutant that the bench kills, and the proof must then fail. RTL_DIR names
-# another copy of the RTL, such as the ECO's patched one.
+# another copy of the RTL.
 set -euo pipefail
 
 work=$1
@@ -39,12 +39,7 @@ sed -e 's/^module control_cut /module control_cut_gold /' -e 's/CONTROL_MODULE/e
 sed -e 's/^module control_cut /module control_cut_gate /' -e 's/CONTROL_MODULE/evm_ctrl_mutant/' \
   "$here/control_cut.sv" > "$work/control_cut_gate.sv"
 
-# The ECO's control has the layer disable ports and its armed copy.
 cp "$here/equivalence.ys" "$work/equivalence.ys"
-if grep -q config_layer_disable "$rtl/evm_ctrl.sv"; then
-  sed -i -e 's/^read_slang /read_slang -D LAYER_DISABLE /' \
-         -e 's/^\(sat .*\)$/\1\n    -prove gold.u_ctrl.layer_disable_q gate.u_ctrl.layer_disable_q \\/' "$work/equivalence.ys"
-fi
 
 cd "$work"
 status=0

@@ -6,8 +6,7 @@
 
 # SUM_BIT is the bit of square_sum_q that is read as 1, 34 by default. Bit 33
 # of the tree is constant as well, but bit 32 varies, so SUM_BIT=32 must make
-# the proof fail. RTL_DIR names another copy of the RTL, such as the ECO's
-# patched one.
+# the proof fail. RTL_DIR names another copy of the RTL.
 set -euo pipefail
 
 work=$1
