@@ -25,6 +25,9 @@ and again, with the tap buffer of the column wires, by a new reader
 The layer disable of release 1.2, an ECO on release 1.1, was read in the
 same way, first as a plan (R35 to R39) and then by a new reader who had only
 the requirements, the specification and the ECO's plan (R40 to R48).
+Release 1.3, which takes the layer disable into the RTL and recovers the
+hold buffers of the scan paths, was read by one new reader who had the
+requirements and its plan (R49 to R55).
 The last column names the
 testbench run (by its plusargs) or the flow run that covers the fault. Each
 testbench run named for R1 to R34 passed on the final RTL of release 1.1
@@ -446,3 +449,61 @@ the covering test or run.
      - The interface now gives the field, its outcomes against CLEAR and a
        CONFIG write in the crossing, and the narrower events.
      - ``test=layers``
+   * - R49
+     - In release 1.1's final database 4,168 of the 7,015 hold buffers
+       stand on SI pins (71% of the scan flip-flops), and each toggles with
+       its flip-flop in functional mode.
+     - Serious
+     - Release 1.3 is a full rebuild. The chains are reordered by leaf once
+       the tree exists, and SI endpoints get a hold margin of their own,
+       from the fixes that the study of the SI endpoints supports. The bar
+       is 1,042 SI hold buffers in the final database.
+     - ``make si-hold-study``, ``make hold-buffers`` by class and stage
+   * - R50
+     - The locked testbench read the layer vectors from the ECO's build
+       folder, so on a clean checkout without the ECO ``design`` failed on
+       five missing files and ``test=layers`` stopped at beat 0.
+     - Serious
+     - The testbench reads them from ``tests/cases/`` and ``design.json``
+       lists them there.
+     - ``lock``, ``design`` and ``bench`` in CI at the roll-in
+   * - R51
+     - Retiring the ECO's folder dropped checks that the base still needs:
+       the qualified crossing of ``u_cdc.layer_disable_hold_q``, the mutant
+       proofs on the patched RTL and the abstract comparison.
+     - Serious
+     - The crossing entry, the mutant proofs and the comparison against a
+       pin table of release 1.2's abstract move into the base, and the
+       ECO's make rules and CI steps leave it.
+     - ``crossings`` in sign-off, ``make lef-match``, ``make mutant-proof``
+   * - R52
+     - An SI class at global route cannot lower the SI margin, because the
+       class margins are extra hold uncertainty on the capturing clock pin,
+       which a flip-flop's D and SI share.
+     - Serious
+     - The SI margin is applied in a repair pass that reaches SI endpoints
+       alone.
+     - ``make hold-buffers`` by class
+   * - R53
+     - The tree stage inserts SI hold buffers before global route (at
+       least 1,102 in release 1.1), above the bar, and a repair never
+       removes a buffer.
+     - Serious
+     - The reorder and the SI margin come before the tree stage's hold
+       repair, and the study splits SI buffers by the stage that inserted
+       them.
+     - ``make si-hold-study``, ``make hold-buffers`` by stage
+   * - R54
+     - A delay-cell candidate used the library's ``HB*xp67`` cells, which
+       the flow's don't-use list bars for pin access.
+     - Minor
+     - The candidate is dropped, and the repair keeps to the allowed cells.
+     - The don't-use list of the flow's settings
+   * - R55
+     - A routed check of the SRAM windows fails on the unchanged tree
+       (up to 5.9 ps below lane 0's lower bound), because the windows
+       already keep 50 ps for routing.
+     - Minor
+     - Routed arrivals are reported against the windows, and sign-off's
+       setup and hold into the macros are the bar.
+     - ``make sram-windows``, setup and hold in sign-off

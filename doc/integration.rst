@@ -176,9 +176,10 @@ Release 1.2 is release 1.1 with the layer disable of the specification,
 section 13, added as an ECO on release 1.1's routed database. Its outline,
 pins, pin order and every placed cell of release 1.1 are unchanged, so it
 drops into the unit in place of release 1.1 with the same abstract.
-``make eco1`` writes its views into ``build/mottramite_evm_eco1``, under the
-same names and in the same way as the views of section 7, and the following
-table lists what differs from release 1.1.
+At its own commit, ``50e49cc``, ``make eco1`` writes its views into
+``build/mottramite_evm_eco1``, under the same names and in the same way as
+the views of section 7, and the following table lists what differs from
+release 1.1.
 
 =============================================  ===============================================
 File                                           Change from release 1.1
@@ -186,7 +187,7 @@ File                                           Change from release 1.1
 ``final.gds``, ``final.v``, ``final.spef``     123 new cells, among them 25 registers,
                                                and 891 nets routed again
 ``final.lef``                                  Size and pins equal to release 1.1's
-                                               (``make eco1-lef-match``)
+                                               (``make eco1-lef-match`` at ``50e49cc``)
 ``views/mottramite_evm_SS.lib``, ``_TT``,      Timing models of the ECO's layout
 ``_FF``
 ``views/mottramite_evm_func.sdc``, ``_shift``  The release's constraints, unchanged

@@ -717,21 +717,23 @@ strobes. The ungated one requests the access and raises the macro's chip
 enable with its address, and the gated one sets the write enable. A disabled
 layer's macro therefore sees the same access cycles as in release 1.1 with
 its write enable low, so its read data and the host read arbitration behave
-as in release 1.1.
+as with the layer enabled.
 
-13.2 Release 1.2
-----------------
+13.2 Registers added by the field
+---------------------------------
 
-Release 1.2 is release 1.1 with the layer disable added, made as a functional
-ECO on release 1.1's routed database. The RTL, constraints and flow of release
-1.1 are unchanged, and the ECO keeps release 1.1's ports, pins, outline and
-placement, apart from the filler cells. It adds 16 register bits for the
-field and its copies (``u_regs`` ``register_layer_disable``, ``u_cdc``
-``layer_disable_hold_q`` and ``config_layer_disable``, ``u_ctrl``
-``core_layer_disable``), eight gated copies of the write strobes
-(``u_divider`` ``estimate_write_enable``, ``u_error`` ``sum_write_enable``),
-and one register (``u_error`` ``saturated_enable``) that marks a written word
-of an enabled layer. SATURATED is the released saturation register ANDed with
-that mark, ahead of the event register of the crossing, and RB_INVALID is
-gated at the divider's event register. With LAYER_DISABLE at 0, release 1.2
-behaves as release 1.1 cycle for cycle.
+The field adds 16 register bits for the field and its copies (``u_regs``
+``register_layer_disable``, ``u_cdc`` ``layer_disable_hold_q`` and
+``config_layer_disable``, ``u_ctrl`` ``core_layer_disable``), eight gated
+copies of the write strobes (``u_divider`` ``estimate_write_enable``,
+``u_error`` ``sum_write_enable``), and one register (``u_error``
+``saturated_enable``) that marks a written word of an enabled layer.
+SATURATED is the saturation register ANDed with that mark, ahead of the event
+register of the crossing, and RB_INVALID is gated at the divider's event
+register. With LAYER_DISABLE at 0 the block behaves cycle for cycle as
+without the field.
+
+The field was first built as a functional ECO on the routed database of
+release 1.1 (release 1.2). From release 1.3 it is part of the RTL and is
+synthesized and laid out with the rest of the block, and the function of
+release 1.3 equals that of release 1.2.

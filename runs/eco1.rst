@@ -25,6 +25,11 @@ views were written again, as their make rules follow file dates, and
 below are sign-off's unless a script is named. Every run used eight
 threads.
 
+The ECO's files named below (``eco/eco1/``,
+``signoff/mottramite_evm_eco1.toml`` and the ``eco1-`` make targets) are
+those of release 1.2's commit ``50e49cc``. From release 1.3 the layer
+disable is part of the RTL, and they are no longer in the main line.
+
 The following table gives what each run reached.
 
 =====  ==========================================  ==========================================
