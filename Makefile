@@ -217,10 +217,10 @@ port-paths: $(BUILD_DIR)/final.odb
 
 # ---------------------------------------------------------------- hold buffers and margins
 
-# Hold buffers by endpoint class after global route, after the ECO rounds
-# and in the final database
+# Hold buffers by endpoint class after the tree stage, after global route,
+# after the ECO rounds and in the final database
 hold-buffers: $(BUILD_DIR)/final.odb
-	for stage in 5_1_groute 5_4_hold final; do \
+	for stage in 4_1_cts 5_1_groute 5_4_hold final; do \
 	  $(ODB_PY) scripts/hold_buffers.py $(BUILD_DIR)/$$stage.odb > $(BUILD_DIR)/hold_buffers_$$stage.log 2>&1 \
 	    || { cat $(BUILD_DIR)/hold_buffers_$$stage.log; exit 1; }; \
 	  echo "$$stage"; grep -E '^HOLD_(BUFFERS|MIXED)' $(BUILD_DIR)/hold_buffers_$$stage.log; \

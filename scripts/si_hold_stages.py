@@ -182,6 +182,7 @@ print(f"SPLIT endpoints_changed {moved}")
 
 if arguments.map:
     with open(arguments.map, "w") as output:
+        output.write("stages " + " ".join(order) + "\n")
         for name in sorted(assignment):
             first, kind = assignment[name]
             output.write(f"{name} {first} {kind}\n")
