@@ -13,7 +13,7 @@ SIGNOFF    ?= signoff
         latency latency-bad idle-power idle-power-bad bus-plan bus-plan-bad port-paths views-check views-check-bad \
         hold-buffers hold-margin hold-margin-bad cts-clocks cts-clocks-bad mutant-proof mutant-proof-bad \
         mutant-proof-square-sum mutant-proof-square-sum-bad mutant-proof-divider mutant-proof-divider-bad \
-        lef-match lef-match-bad sram-windows sram-windows-bad
+        lef-match lef-match-bad sram-windows sram-windows-bad si-hold-study si-hold-study-bad
 
 all: place
 
@@ -242,6 +242,39 @@ hold-margin-bad: $(BUILD_DIR)/5_2_droute.odb
 	  $(OPENROAD) scripts/hold_margin.tcl > $(BUILD_DIR)/hold_margin_bad.log 2>&1
 	grep -q '^FAIL .* unannotated' $(BUILD_DIR)/hold_margin_bad.log
 
+# SI hold at FF on a final database and its SPEF, and its hold buffers by
+# the stage that inserted them. The stage databases may lie in another
+# folder, so that a functional ECO's database is split against its
+# release's stages, and then the ECO's final database counts as a stage of
+# its own. The rules have no prerequisites, because the databases may be
+# another build's, which make must neither stamp nor rebuild.
+SI_HOLD_DIR    ?= $(BUILD_DIR)
+SI_HOLD_STAGES ?= $(SI_HOLD_DIR)
+SI_HOLD_LOG    ?= $(SI_HOLD_DIR)
+SI_HOLD_STEPS  := cts:4_1_cts groute:5_1_groute eco:5_3_eco hold:5_4_hold final:final
+
+si-hold-study:
+	$(ODB_PY) scripts/si_hold_stages.py \
+	  $(foreach step,$(SI_HOLD_STEPS),--stage $(word 1,$(subst :, ,$(step)))=$(SI_HOLD_STAGES)/$(word 2,$(subst :, ,$(step))).odb) \
+	  $(if $(filter $(abspath $(SI_HOLD_STAGES)),$(abspath $(SI_HOLD_DIR))),,--stage functional_eco=$(SI_HOLD_DIR)/final.odb) \
+	  --map $(SI_HOLD_LOG)/si_hold_stages.txt > $(SI_HOLD_LOG)/si_hold_stages.log 2>&1 \
+	  || { cat $(SI_HOLD_LOG)/si_hold_stages.log; exit 1; }
+	grep -E '^(STAGE|SPLIT)' $(SI_HOLD_LOG)/si_hold_stages.log
+	BUILD_DIR=$(SI_HOLD_DIR) STUDY_STAGE_MAP=$(SI_HOLD_LOG)/si_hold_stages.txt \
+	  STUDY_ENDPOINTS=$(SI_HOLD_LOG)/si_hold_endpoints.txt \
+	  $(OPENROAD) scripts/si_hold_study.tcl > $(SI_HOLD_LOG)/si_hold_study.log 2>&1 \
+	  || { grep -E '^(FAIL|SI HOLD)' $(SI_HOLD_LOG)/si_hold_study.log || tail -n 20 $(SI_HOLD_LOG)/si_hold_study.log; exit 1; }
+	grep -E '^(STUDY|FIGURE|SHARE|SI HOLD)' $(SI_HOLD_LOG)/si_hold_study.log
+
+# A copy of the final SPEF without every tenth net leaves SI endpoints
+# without parasitics, so the study must fail on it.
+si-hold-study-bad:
+	awk '/^\*D_NET/ { count++; skip = (count % 10 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
+	  $(SI_HOLD_DIR)/final.spef > $(SI_HOLD_LOG)/si_hold_bad.spef
+	! BUILD_DIR=$(SI_HOLD_DIR) STUDY_SPEF=$(SI_HOLD_LOG)/si_hold_bad.spef \
+	  $(OPENROAD) scripts/si_hold_study.tcl > $(SI_HOLD_LOG)/si_hold_study_bad.log 2>&1
+	grep '^FAIL .* unannotated' $(SI_HOLD_LOG)/si_hold_study_bad.log
+
 # ---------------------------------------------------------------- IR drop map
 
 # The map over the macro rows, from the sign-off run's IR tables at the
@@ -275,7 +308,7 @@ own-checks: four-state four-state-bad scan-shift scan-shift-bad clock-tree clock
             latency latency-bad idle-power idle-power-bad bus-plan bus-plan-bad port-paths views-check views-check-bad ir-map ir-map-bad check-floorplan check-floorplan-bad \
             cts-clocks cts-clocks-bad hold-buffers hold-margin hold-margin-bad mutant-proof mutant-proof-bad \
             mutant-proof-square-sum mutant-proof-square-sum-bad mutant-proof-divider mutant-proof-divider-bad \
-            lef-match lef-match-bad sram-windows sram-windows-bad
+            lef-match lef-match-bad sram-windows sram-windows-bad si-hold-study si-hold-study-bad
 
 # ---------------------------------------------------------------- continuous integration
 
