@@ -217,10 +217,10 @@ port-paths: $(BUILD_DIR)/final.odb
 
 # ---------------------------------------------------------------- hold buffers and margins
 
-# Hold buffers by endpoint class after global route, after the ECO rounds
-# and in the final database
+# Hold buffers by endpoint class after the clock tree stage, after global
+# route, after the ECO rounds and in the final database
 hold-buffers: $(BUILD_DIR)/final.odb
-	for stage in 5_1_groute 5_4_hold final; do \
+	for stage in 4_1_cts 5_1_groute 5_4_hold final; do \
 	  $(ODB_PY) scripts/hold_buffers.py $(BUILD_DIR)/$$stage.odb > $(BUILD_DIR)/hold_buffers_$$stage.log 2>&1 \
 	    || { cat $(BUILD_DIR)/hold_buffers_$$stage.log; exit 1; }; \
 	  echo "$$stage"; grep -E '^HOLD_(BUFFERS|MIXED)' $(BUILD_DIR)/hold_buffers_$$stage.log; \
@@ -272,7 +272,7 @@ signoff: views
 	  exit $$status
 
 own-checks: four-state four-state-bad scan-shift scan-shift-bad clock-tree clock-tree-bad \
-            latency latency-bad idle-power idle-power-bad bus-plan bus-plan-bad port-paths views-check views-check-bad ir-map ir-map-bad check-floorplan check-floorplan-bad \
+            latency latency-bad idle-power idle-power-bad bus-plan bus-plan-bad port-paths views-check views-check-bad ir-map ir-map-bad check-floorplan check-floorplan-bad check-chains \
             cts-clocks cts-clocks-bad hold-buffers hold-margin hold-margin-bad mutant-proof mutant-proof-bad \
             mutant-proof-square-sum mutant-proof-square-sum-bad mutant-proof-divider mutant-proof-divider-bad \
             lef-match lef-match-bad sram-windows sram-windows-bad

@@ -104,6 +104,14 @@ export CTS_CLUSTER_SIZE := 20
 export CTS_DIAMETER     := 40
 export HOLD_MARGIN      := 10
 
+# Hold margin of the SI pins between flip-flops, in a repair pass of their own
+# at the tree stage and at global route. In run 30 the SI pins lost 0.7 ps of
+# hold slack on average from global route to extraction, 4.1 ps at the 95th
+# percentile and 10.0 ps at the 99th. The margin covers the 95th percentile,
+# and the hold round at FF after routing, on sign-off's view with 3 ps,
+# repairs the rest.
+export SI_HOLD_MARGIN   := 5
+
 # SRAM column clock targets at SS for each column's earliest clock pin, in
 # ps from the clk register mean, 13 ps inside the column's window
 export SRAM_CLOCK_TARGETS := lane0 -9 lane1 -29 lane2 -6 lane3 10 grid_est -4 grid_sum 10
@@ -122,7 +130,7 @@ export CLOCK_MIN_LAYER  := M4
 export GRT_ADJUSTMENTS  := M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1
 
 # Hold margins at global route by endpoint class (SRAM inputs, register D
-# and SI pins, port paths): the 99th percentile of the hold slack that
+# pins, port paths): the 99th percentile of the hold slack that
 # extraction took from the global route's estimate in run 23, rounded up to
 # 5 ps (scripts/hold_margin.tcl)
 export GROUTE_HOLD_MARGINS := sram 25 register 15 port 25

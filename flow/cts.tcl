@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # cts.tcl
-# Clock tree, hold and setup repair after it
+# Clock tree, SRAM clocks, scan chain ends and reset leaves
 # ----------------------------------------------------------------------------
 
 set stage_input 3_4_place.odb
@@ -737,8 +737,8 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-report_clock_skew -corner slow > $build/cts_skew.rpt
-report_clock_skew -corner fast >> $build/cts_skew.rpt
+report_clock_skew -corner slow > $build/cts_tree_skew.rpt
+report_clock_skew -corner fast >> $build/cts_tree_skew.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout input_pins} -digits 1 > $build/cts_tree_setup.rpt
 
@@ -1033,36 +1033,10 @@ detailed_placement
 puts "Reset synchronizer registers on leaves of their own: $earlier"
 estimate_parasitics -placement
 
-# ---------------------------------------------------------------- repair
-
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-
-global_connect
-
-# ---------------------------------------------------------------- legalization
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# ---------------------------------------------------------------- timing
-
-estimate_parasitics -placement
-
-report_clock_skew -corner slow >> $build/cts_skew.rpt
-report_clock_skew -corner fast >> $build/cts_skew.rpt
-report_clock_latency -include_internal_latency > $build/cts_latency.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout input_pins} -digits 1 > $build/cts_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout input_pins} -digits 1 > $build/cts_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts_electrical.rpt
-
 # ---------------------------------------------------------------- figures
 
-set figures_file $build/cts_figures.txt
+set figures_file $build/cts_tree_figures.txt
 set extra_figures {}
 source flow/figures.tcl
 
-write_db $build/4_1_cts.odb
+write_db $build/4_1_tree.odb

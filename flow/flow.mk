@@ -15,12 +15,14 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 ODB_PY   := openroad -python
 TIMING   := flow/timing.tcl $(FLOW_SDC) $(SIGNOFF_SDCS)
 
-.PHONY: synth floorplan chains place cts cts-clocks cts-clocks-bad groute droute eco hold final gds views flow-ci check-floorplan check-floorplan-bad placement-image layout-image FORCE
+.PHONY: synth floorplan chains place tree reorder cts cts-clocks cts-clocks-bad groute droute eco hold final gds views flow-ci check-floorplan check-floorplan-bad check-chains placement-image layout-image FORCE
 
 synth:     $(B)/1_synth.v
 floorplan: $(B)/2_6_pins.odb
 chains:    $(B)/3_2_chains.odb
 place:     $(B)/3_4_place.odb
+tree:      $(B)/4_1_tree.odb
+reorder:   $(B)/4_2_reorder.odb
 cts:       $(B)/4_1_cts.odb
 groute:    $(B)/5_1_groute.odb
 droute:    $(B)/5_2_droute.odb
@@ -58,8 +60,10 @@ $(eval $(call stamp,chains,$(B)/3_1_global.odb flow/chains.py,SCAN_CLK_CHAINS SC
 $(eval $(call stamp,repair,$(B)/3_2_chains.odb flow/repair.tcl $(TIMING),$(TIMING_SETTINGS) TIE_HI_PIN TIE_LO_PIN SETUP_MARGIN))
 $(eval $(call stamp,place,$(B)/3_3_repair.odb flow/detail_place.tcl $(TIMING),$(TIMING_SETTINGS)))
 
-$(eval $(call stamp,cts,$(B)/3_4_place.odb flow/cts.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_DIAMETER SCAN_CLK_CHAINS SETUP_MARGIN HOLD_MARGIN SRAM_CLOCK_TARGETS))
-$(eval $(call stamp,groute,$(B)/4_1_cts.odb flow/global_route.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER GRT_ADJUSTMENTS GROUTE_SETUP_MARGIN GROUTE_HOLD_MARGINS SIGNOFF_SDCS))
+$(eval $(call stamp,tree,$(B)/3_4_place.odb flow/cts.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_DIAMETER SCAN_CLK_CHAINS SRAM_CLOCK_TARGETS))
+$(eval $(call stamp,reorder,$(B)/4_1_tree.odb flow/reorder.py,SCAN_CLK_CHAINS))
+$(eval $(call stamp,cts,$(B)/4_2_reorder.odb flow/cts_repair.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CTS_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN SI_HOLD_MARGIN))
+$(eval $(call stamp,groute,$(B)/4_1_cts.odb flow/global_route.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER GRT_ADJUSTMENTS GROUTE_SETUP_MARGIN GROUTE_HOLD_MARGINS SI_HOLD_MARGIN SIGNOFF_SDCS))
 $(eval $(call stamp,droute,$(B)/5_1_groute.odb flow/detail_route.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER DROUTE_ITERATIONS))
 $(eval $(call stamp,eco,$(B)/5_2_droute.odb flow/eco.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER DROUTE_ITERATIONS ECO_SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call stamp,hold,$(B)/5_3_eco.odb flow/eco.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER DROUTE_ITERATIONS FAST_HOLD_MARGIN))
@@ -110,8 +114,14 @@ $(B)/3_4_place.odb: $(B)/place.inputs
 
 # ---------------------------------------------------------------- clock tree and global route
 
-$(B)/4_1_cts.odb: $(B)/cts.inputs
+$(B)/4_1_tree.odb: $(B)/tree.inputs
 	$(call run,$(OPENROAD) flow/cts.tcl,cts)
+
+$(B)/4_2_reorder.odb: $(B)/reorder.inputs
+	$(call run,$(ODB_PY) flow/reorder.py,reorder)
+
+$(B)/4_1_cts.odb: $(B)/cts.inputs
+	$(call run,$(OPENROAD) flow/cts_repair.tcl,cts_repair)
 
 $(B)/5_1_groute.odb: $(B)/groute.inputs
 	$(call run,$(OPENROAD) flow/global_route.tcl,global_route)
@@ -200,7 +210,10 @@ check-floorplan: $(B)/3_4_place.odb
 	$(ODB_PY) scripts/check_floorplan.py $(B)/3_4_place.odb
 
 # A copy of the placed database with one observation pin moved to the south
-# edge must fail the check, as must one with a scan chain cut.
+# edge must fail the check, as must one with a scan chain cut, and one for
+# each chain rule: a synchronizer pair at a chain's end, a first stage
+# followed by another flip-flop, an hclk flip-flop in a clk chain, and forty
+# flip-flops moved from one clk chain into the next.
 check-floorplan-bad: $(B)/3_4_place.odb
 	$(ODB_PY) tests/cases/move_pin.py $(B)/3_4_place.odb $(B)/bad_pin.odb obs_tvalid > $(B)/bad_pin.log 2>&1
 	$(ODB_PY) scripts/check_floorplan.py $(B)/bad_pin.odb > $(B)/check_bad.log 2>&1; test $$? -eq 1
@@ -208,6 +221,23 @@ check-floorplan-bad: $(B)/3_4_place.odb
 	$(ODB_PY) tests/cases/break_chain.py $(B)/3_4_place.odb $(B)/bad_chain.odb 'scan_in[3]' > $(B)/bad_chain.log 2>&1
 	$(ODB_PY) scripts/check_floorplan.py $(B)/bad_chain.odb > $(B)/check_bad_chain.log 2>&1; test $$? -eq 1
 	grep 'FAIL chain_3 ' $(B)/check_bad_chain.log
+	$(ODB_PY) tests/cases/break_chain_rule.py $(B)/3_4_place.odb $(B)/bad_ends.odb chain_ends > $(B)/bad_ends.log 2>&1
+	$(ODB_PY) scripts/check_floorplan.py $(B)/bad_ends.odb > $(B)/check_bad_ends.log 2>&1; test $$? -eq 1
+	grep 'FAIL chain_ends ' $(B)/check_bad_ends.log
+	$(ODB_PY) tests/cases/break_chain_rule.py $(B)/3_4_place.odb $(B)/bad_synchronizer.odb chain_synchronizers > $(B)/bad_synchronizer.log 2>&1
+	$(ODB_PY) scripts/check_floorplan.py $(B)/bad_synchronizer.odb > $(B)/check_bad_synchronizer.log 2>&1; test $$? -eq 1
+	grep 'FAIL chain_synchronizers ' $(B)/check_bad_synchronizer.log
+	$(ODB_PY) tests/cases/break_chain_rule.py $(B)/3_4_place.odb $(B)/bad_hclk.odb hclk_chain > $(B)/bad_hclk.log 2>&1
+	$(ODB_PY) scripts/check_floorplan.py $(B)/bad_hclk.odb > $(B)/check_bad_hclk.log 2>&1; test $$? -eq 1
+	grep 'FAIL hclk_chain ' $(B)/check_bad_hclk.log
+	$(ODB_PY) tests/cases/break_chain_rule.py $(B)/3_4_place.odb $(B)/bad_lengths.odb clk_chain_lengths > $(B)/bad_lengths.log 2>&1
+	$(ODB_PY) scripts/check_floorplan.py $(B)/bad_lengths.odb > $(B)/check_bad_lengths.log 2>&1; test $$? -eq 1
+	grep 'FAIL clk_chain_lengths ' $(B)/check_bad_lengths.log
+
+# The same checks on the clock tree stage's database, whose chains were
+# reordered along the tree's leaves and carry its hold buffers
+check-chains: $(B)/4_1_cts.odb
+	$(ODB_PY) scripts/check_floorplan.py $(B)/4_1_cts.odb
 
 # ---------------------------------------------------------------- picture
 

@@ -131,6 +131,35 @@ foreach clock [dict keys $uncertainty] {
     }
   }
 }
+
+# The SI pins between flip-flops share their clock pins with the D pins, so
+# they are taken out of this pass by a hold false path and repaired in a pass
+# of their own below. The SI that a chain takes from its scan_in port is a
+# port path and stays in this pass.
+proc worst_hold {pins} {
+  set path [lindex [find_timing_paths -path_delay min -to $pins -group_path_count 1] 0]
+  if {$path eq ""} {
+    return "none"
+  }
+  return [format "%.1f ps at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
+set port_si {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -to [get_pins */SI] -path_delay min \
+                -group_path_count 1000 -endpoint_path_count 1] {
+  dict set port_si [get_full_name [get_property $path endpoint]] 1
+}
+set si_pins {}
+foreach pin [get_pins */SI] {
+  if {![dict exists $port_si [get_full_name $pin]]} {
+    lappend si_pins $pin
+  }
+}
+puts "SI pins between flip-flops: [llength $si_pins], from a scan_in port: [dict size $port_si]"
+puts "Worst SI hold before the repair: [worst_hold $si_pins]"
+set_false_path -hold -to $si_pins
+puts "Worst SI hold with SI taken out: [worst_hold $si_pins]"
+
 # A hold buffer is put only where the path keeps the setup margin, which is
 # held for routing and the ECO. Without it, hold buffers took the weight
 # port's paths from +20 to -6 ps at global route. What is left is repaired
@@ -138,11 +167,33 @@ foreach clock [dict keys $uncertainty] {
 puts "Hold margins at global route: $margins, $base_margin ps given to the repair"
 repair_timing -hold -hold_margin $base_margin -setup_margin $::env(GROUTE_SETUP_MARGIN)
 
+unset_path_exceptions -hold -to $si_pins
+puts "Worst SI hold with SI restored: [worst_hold $si_pins]"
 foreach clock [dict keys $uncertainty] {
   set pins [all_registers -clock $clock -edge_triggered -clock_pins]
   set_clock_uncertainty -setup [dict get $uncertainty $clock setup] $pins
   set_clock_uncertainty -hold [dict get $uncertainty $clock hold] $pins
 }
+
+# The SI pass takes every other endpoint out the same way, and repairs SI
+# to its own margin on the clocks' own uncertainty.
+set si_names {}
+foreach pin $si_pins {
+  dict set si_names [get_full_name $pin] 1
+}
+set other_pins {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {![dict exists $si_names [get_full_name $pin]]} {
+    lappend other_pins $pin
+  }
+}
+puts "Hold endpoints other than SI: [llength $other_pins], SI margin $::env(SI_HOLD_MARGIN) ps"
+set_false_path -hold -to $other_pins
+repair_timing -hold -hold_margin $::env(SI_HOLD_MARGIN) -setup_margin $::env(GROUTE_SETUP_MARGIN)
+unset_path_exceptions -hold -to $other_pins
+puts "Worst SI hold after its own pass: [worst_hold $si_pins]"
+puts "Worst hold of the other endpoints: [worst_hold $other_pins]"
 
 global_route -start_incremental
 detailed_placement

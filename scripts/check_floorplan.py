@@ -203,7 +203,9 @@ def clock_of(inst):
 
 
 CHAIN_CLOCKS = ["clk"] * 8 + ["hclk"]
+LENGTH_SPREAD = 0.02
 in_chains = 0
+chains = []
 for index, clock in enumerate(CHAIN_CLOCKS):
     scan_out = block.findBTerm(f"scan_out[{index}]")
     found = driver(scan_out.getNet()) if scan_out else None
@@ -218,7 +220,98 @@ for index, clock in enumerate(CHAIN_CLOCKS):
     report(f"chain_{index}", passed,
            f"{len(flops)} flops from {found} on {','.join(sorted(str(name) for name in clocks))}")
     in_chains += len(flops)
+    chains.append(flops[::-1])
 report("chained_flops", in_chains == scan_flops, f"{in_chains} of {scan_flops} scan flops in the chains")
+
+# ---------------------------------------------------------------- chain rules
+
+# A synchronizer's second stage is the flip-flop whose D its first stage
+# reaches through logic.
+def second_stage(first):
+    found = set()
+    frontier = [first.findITerm("QN").getNet()]
+    for _ in range(4):
+        following = []
+        for net in frontier:
+            for iterm in net.getITerms() if net is not None else []:
+                inst = iterm.getInst()
+                if not iterm.isInputSignal() or inst.getMaster().isBlock():
+                    continue
+                if inst.getMaster().findMTerm("CLK") is not None:
+                    if iterm.getMTerm().getName() == "D":
+                        found.add(inst.getName())
+                    continue
+                following += [out.getNet() for out in inst.getITerms() if out.isOutputSignal()]
+        frontier = following
+    return found
+
+
+def buffered_from(net, port):
+    """True when the net reaches the port through buffers alone."""
+    for _ in range(64):
+        if net is None:
+            return False
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers or not re.match(r"(BUF|HB)", drivers[0].getInst().getMaster().getName()):
+            return False
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return False
+
+
+def buffered_to(net, port):
+    pending = [net]
+    for _ in range(64):
+        if not pending:
+            return False
+        current = pending.pop()
+        if current is None:
+            continue
+        if any(bterm.getName() == port for bterm in current.getBTerms()):
+            return True
+        pending += [iterm.getInst().findITerm("Y").getNet() for iterm in current.getITerms()
+                    if iterm.isInputSignal() and re.match(r"(BUF|HB)", iterm.getInst().getMaster().getName())]
+    return False
+
+
+first_stages = [inst for inst in insts if re.match(r"SDF[HL]x\d", inst.getMaster().getName()) and "meta_q" in inst.getName()]
+seconds = {inst.getName(): second_stage(inst) for inst in first_stages}
+stages = set(seconds) | {name for found in seconds.values() for name in found}
+
+# Each chain starts and ends on a port register: the flip-flop behind the
+# scan_in port and the one ahead of the scan_out port, through buffers
+# alone, and neither one a synchronizer stage.
+bad_ends = []
+for index, chain in enumerate(chains):
+    if not chain:
+        bad_ends.append(f"chain {index} empty")
+        continue
+    first, last = chain[0], chain[-1]
+    if not buffered_from(first.findITerm("SI").getNet(), f"scan_in[{index}]") or first.getName() in stages:
+        bad_ends.append(f"chain {index} starts at {first.getName()}")
+    if not buffered_to(last.findITerm("QN").getNet(), f"scan_out[{index}]") or last.getName() in stages:
+        bad_ends.append(f"chain {index} ends at {last.getName()}")
+report("chain_ends", not bad_ends, f"{len(bad_ends)} chain ends off a port register" + (f", {bad_ends[0]}" if bad_ends else ""))
+
+successor = {first.getName(): second.getName() for chain in chains for first, second in zip(chain, chain[1:])}
+split_pairs = [name for name, found in seconds.items() if len(found) != 1 or successor.get(name) not in found]
+report("chain_synchronizers", bool(first_stages) and not split_pairs,
+       f"{len(first_stages) - len(split_pairs)} of {len(first_stages)} first stages followed by their own second stage"
+       + (f", not {split_pairs[0]}" if split_pairs else ""))
+
+hclk_flops = {inst.getName() for inst in insts
+              if re.match(r"SDF[HL]x\d", inst.getMaster().getName()) and clock_of(inst) == "hclk"}
+hclk_chain = {inst.getName() for inst in chains[-1]}
+report("hclk_chain", hclk_chain == hclk_flops,
+       f"{len(hclk_chain & hclk_flops)} of {len(hclk_flops)} hclk scan flops in chain {len(chains) - 1}, "
+       f"{len(hclk_chain - hclk_flops)} flops of other clocks in it")
+
+lengths = [len(chain) for chain, clock in zip(chains, CHAIN_CLOCKS) if clock == "clk"]
+mean = sum(lengths) / len(lengths)
+spread = max(abs(length - mean) for length in lengths) / mean
+report("clk_chain_lengths", spread <= LENGTH_SPREAD,
+       f"{min(lengths)} to {max(lengths)} flops, {100 * spread:.1f}% from the mean {mean:.1f}")
 
 if failures:
     sys.exit(1)
