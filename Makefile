@@ -305,7 +305,7 @@ signoff: views
 	  exit $$status
 
 own-checks: four-state four-state-bad scan-shift scan-shift-bad clock-tree clock-tree-bad \
-            latency latency-bad idle-power idle-power-bad bus-plan bus-plan-bad port-paths views-check views-check-bad ir-map ir-map-bad check-floorplan check-floorplan-bad \
+            latency latency-bad idle-power idle-power-bad bus-plan bus-plan-bad port-paths views-check views-check-bad ir-map ir-map-bad check-floorplan check-floorplan-bad check-chains \
             cts-clocks cts-clocks-bad hold-buffers hold-margin hold-margin-bad mutant-proof mutant-proof-bad \
             mutant-proof-square-sum mutant-proof-square-sum-bad mutant-proof-divider mutant-proof-divider-bad \
             lef-match lef-match-bad sram-windows sram-windows-bad si-hold-study si-hold-study-bad

@@ -102,10 +102,17 @@ global_route -start_incremental
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 
+# The SI pins between flip-flops keep their own margin from the repairs
+# before routing, so this round leaves them to the round at FF.
 if {$round eq "repair"} {
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  source flow/hold_passes.tcl
+  set si_pins [chain_si_pins]
+  set_false_path -hold -to $si_pins
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+  unset_path_exceptions -hold -to $si_pins
+  puts "Worst SI hold, left to the round at FF: [worst_hold $si_pins]"
 } else {
   repair_timing -hold -hold_margin $::env(FAST_HOLD_MARGIN)
 }

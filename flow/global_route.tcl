@@ -131,6 +131,14 @@ foreach clock [dict keys $uncertainty] {
     }
   }
 }
+
+# SI pins between flip-flops are repaired in a pass of their own below.
+source flow/hold_passes.tcl
+set si_pins [chain_si_pins]
+puts "Worst SI hold before the repair: [worst_hold $si_pins]"
+set_false_path -hold -to $si_pins
+puts "Worst SI hold with SI taken out: [worst_hold $si_pins]"
+
 # A hold buffer is put only where the path keeps the setup margin, which is
 # held for routing and the ECO. Without it, hold buffers took the weight
 # port's paths from +20 to -6 ps at global route. What is left is repaired
@@ -138,11 +146,22 @@ foreach clock [dict keys $uncertainty] {
 puts "Hold margins at global route: $margins, $base_margin ps given to the repair"
 repair_timing -hold -hold_margin $base_margin -setup_margin $::env(GROUTE_SETUP_MARGIN)
 
+unset_path_exceptions -hold -to $si_pins
+puts "Worst SI hold with SI restored: [worst_hold $si_pins]"
 foreach clock [dict keys $uncertainty] {
   set pins [all_registers -clock $clock -edge_triggered -clock_pins]
   set_clock_uncertainty -setup [dict get $uncertainty $clock setup] $pins
   set_clock_uncertainty -hold [dict get $uncertainty $clock hold] $pins
 }
+
+# The SI pass takes every other endpoint out the same way, and repairs SI
+# to its own margin on the clocks' own uncertainty.
+set other_pins [other_hold_endpoints $si_pins]
+set_false_path -hold -to $other_pins
+repair_timing -hold -hold_margin $::env(SI_HOLD_MARGIN) -setup_margin $::env(GROUTE_SETUP_MARGIN)
+unset_path_exceptions -hold -to $other_pins
+puts "Worst SI hold after its own pass: [worst_hold $si_pins]"
+puts "Worst hold of the other endpoints: [worst_hold $other_pins]"
 
 global_route -start_incremental
 detailed_placement
