@@ -63,8 +63,11 @@ section 9.
 
 The block has two modes. In ``func`` the scan enable is 0. In ``shift`` the
 scan enable is 1 and both clocks run at 10 ns from the tester. Chains 0 to 7
-hold the ``clk`` flip-flops and chain 8 the ``hclk`` flip-flops, stitched by
-placement. No chain ends on the first stage of a synchronizer. The reset
+hold the ``clk`` flip-flops and chain 8 the ``hclk`` flip-flops. They are
+stitched by placement and reordered along the clock tree's leaves once the
+tree exists (section 10.4). No chain ends on the first stage of a
+synchronizer, and each first stage is followed by its own second stage. The
+eight ``clk`` chains stay within 2% of their mean length. The reset
 synchronizers' own flip-flops have an asynchronous reset and are not on a
 chain.
 
@@ -523,6 +526,20 @@ arrives more than 15 ps from the stream port registers' mean changes places
 in its chain with a flip-flop within 60 um that arrives near that mean. The
 reset synchronizers of ``clk``, whose reset comes from a port, get a leaf of
 their own fed one stage higher.
+
+The chains are then reordered along the tree, before its hold repair, so
+that a flip-flop's SI is driven from a flip-flop on the same leaf wherever
+possible. A hop between leaves carries their skew and the OCV of the clock
+paths after their common point, about 17 ps at FF between leaves that share
+no parent, and that was the cause of most scan-path hold buffers. Each clock
+domain's leaves are walked depth first from its root, nearest first, with
+the chain ends kept at their port registers and each synchronizer pair kept
+together. The walk of ``clk`` is cut into the eight chains at leaf
+boundaries. The SI pins between flip-flops then get a hold margin of 5 ps of
+their own, above the 10 ps uncertainty, in a repair pass apart from the D
+pins at the tree stage and at global route. The SI pins lost 4.1 ps of hold
+slack at the 95th percentile from global route to extraction, and the hold
+round at FF after routing repairs the rest with 3 ps.
 
 The following table gives the routed tree of run 30 with its extracted
 parasitics (``make clock-tree``, one session a corner). The spread is the
