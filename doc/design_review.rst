@@ -458,7 +458,8 @@ the covering test or run.
        the tree exists, and SI endpoints get a hold margin of their own,
        from the fixes that the study of the SI endpoints supports. The bar
        is 1,042 SI hold buffers in the final database.
-     - ``make si-hold-study``, ``make hold-buffers`` by class and stage
+     - ``make si-hold-study``, ``make hold-buffers`` by class and stage,
+       runs 40 and 44
    * - R50
      - The locked testbench read the layer vectors from the ECO's build
        folder, so on a clean checkout without the ECO ``design`` failed on
@@ -466,7 +467,8 @@ the covering test or run.
      - Serious
      - The testbench reads them from ``tests/cases/`` and ``design.json``
        lists them there.
-     - ``lock``, ``design`` and ``bench`` in CI at the roll-in
+     - ``lock``, ``design`` and ``bench`` in CI at the roll-in and in the
+       sign-off run of run 44
    * - R51
      - Retiring the ECO's folder dropped checks that the base still needs:
        the qualified crossing of ``u_cdc.layer_disable_hold_q``, the mutant
@@ -475,7 +477,8 @@ the covering test or run.
      - The crossing entry, the mutant proofs and the comparison against a
        pin table of release 1.2's abstract move into the base, and the
        ECO's make rules and CI steps leave it.
-     - ``crossings`` in sign-off, ``make lef-match``, ``make mutant-proof``
+     - ``crossings`` in sign-off, ``make lef-match``, ``make mutant-proof``,
+       run 44
    * - R52
      - An SI class at global route cannot lower the SI margin, because the
        class margins are extra hold uncertainty on the capturing clock pin,
@@ -483,7 +486,7 @@ the covering test or run.
      - Serious
      - The SI margin is applied in a repair pass that reaches SI endpoints
        alone.
-     - ``make hold-buffers`` by class
+     - ``make hold-buffers`` by class, run 44
    * - R53
      - The tree stage inserts SI hold buffers before global route (at
        least 1,102 in release 1.1), above the bar, and a repair never
@@ -492,7 +495,7 @@ the covering test or run.
      - The reorder and the SI margin come before the tree stage's hold
        repair, and the study splits SI buffers by the stage that inserted
        them.
-     - ``make si-hold-study``, ``make hold-buffers`` by stage
+     - ``make si-hold-study``, ``make hold-buffers`` by stage, run 44
    * - R54
      - A delay-cell candidate used the library's ``HB*xp67`` cells, which
        the flow's don't-use list bars for pin access.
@@ -506,4 +509,4 @@ the covering test or run.
      - Minor
      - Routed arrivals are reported against the windows, and sign-off's
        setup and hold into the macros are the bar.
-     - ``make sram-windows``, setup and hold in sign-off
+     - ``make sram-windows``, setup and hold in sign-off, run 44

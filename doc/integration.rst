@@ -78,11 +78,11 @@ chains: chains 0 to 7 on ``clk`` and chain 8 on ``hclk``, both clocks at
 10 ns. In functional use ``scan_en`` must be tied low. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``, and its pins stand side by side on the
 south edge. The scan flip-flops have an inverting output, so a chain of odd
-length returns its pattern inverted. The chains of the current layout hold
-707 or 706 flip-flops on ``clk`` and 220 on ``hclk``, 5,869 in all (run 30),
-and their order and lengths follow from the placement and the clock tree
-stage, which moves a chain's first or last flip-flop to one near the mean
-clock arrival, so the test program takes them from the delivered netlist.
+length returns its pattern inverted. The chains of release 1.3 hold 704 to
+715 flip-flops on ``clk`` and 228 on ``hclk``, 5,894 in all (run 44). Their
+order follows the clock tree's leaves, and their ends are port registers
+near the mean clock arrival, so the test program takes the order and the
+lengths from the delivered netlist.
 
 5 Power
 =======
@@ -169,8 +169,38 @@ models, the macro power in the IR analysis (5 mW each, as the specification
 assumes) and every figure of the idle power that counts macros are
 therefore estimates. The standard-cell idle power ratio leaves the macros out.
 
-9 Release 1.2
-=============
+9 Releases
+==========
+
+9.1 Release 1.3
+---------------
+
+Release 1.3 is built from synthesis with the layer disable in the RTL, and
+its function equals release 1.2's, with the same testbench. ``make views``
+writes its views into ``build/mottramite_evm`` under the names of section 7.
+Its abstract keeps release 1.2's size and 360 pins (``make lef-match``
+against ``tests/cases/release_1_2_pins.txt``), so it drops into the unit in
+place of release 1.2. The following table lists what differs from release
+1.2.
+
+=============================================  ===============================================
+File                                           Change from release 1.2
+=============================================  ===============================================
+``final.gds``, ``final.v``, ``final.spef``     A new layout from synthesis: 61,322 placed
+                                               cells against 65,456, 2,733 hold buffers
+                                               against 7,021
+``final.lef``                                  Size and pins equal to release 1.2's
+``views/mottramite_evm_SS.lib``, ``_TT``,      Timing models of the new layout
+``_FF``
+``views/mottramite_evm_func.sdc``, ``_shift``  The constraints of release 1.2, unchanged
+=============================================  ===============================================
+
+The scan order differs from release 1.2's, since the chains follow the
+clock tree's leaves (section 4). The setup slack at SS is +3.7 ps, below
+release 1.2's +18.8 ps (``runs/release13.rst``).
+
+9.2 Release 1.2
+---------------
 
 Release 1.2 is release 1.1 with the layer disable of the specification,
 section 13, added as an ECO on release 1.1's routed database. Its outline,

@@ -21,12 +21,32 @@ Release  Commit       Run          Content
 1.1      ``ce37aea``  30           SRAM clocks in windows of their own, hold margin by endpoint
                                    class; RTL of ``53bc042``, flow of ``d84a117``
 1.2      ``50e49cc``  36, 40       LAYER_DISABLE as a functional ECO on release 1.1's database
+1.3      --           44, 49       LAYER_DISABLE in the RTL, built from synthesis; scan chains
+                                   reordered along the clock tree's leaves, SI hold margin of
+                                   its own
 =======  ===========  ===========  =================================================================
 
-2 Release 1.2
+2 Release 1.3
 =============
 
-2.1 Content
+Release 1.3 is function-equal to release 1.2, with the same testbench, and
+is built from synthesis by ``make signoff`` at its commit. Its layout is run
+44 (``make signoff`` from a clean checkout of ``10e3c68``), whose stage
+inputs the later commits leave unchanged. The record is
+``runs/release13.rst``. ``signoff run --record`` on run 44's build wrote
+release 1.3's rows of ``runs/signoff.csv`` (run 49) and gave::
+
+    SIGNOFF PASS mottramite_evm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +3.7 ps against release 1.2's bar of +15 ps, which stands in
+``signoff/pending``. Every other bar of release 1.2 is met, and the hold
+buffers on SI pins fell from 4,168 to 35 (bar 1,042).
+
+
+3 Release 1.2
+=============
+
+3.1 Content
 -----------
 
 Release 1.2 holds release 1.1's RTL, constraints and flow unchanged, and
@@ -39,7 +59,7 @@ registers, with no release cell moved, removed or resized. At its commit,
 1.1's ``final.odb`` in ``build/mottramite_evm_eco1/``, and runs both sign-off
 configurations and both sets of own checks. The record is ``runs/eco1.rst``.
 
-2.2 Verdicts
+3.2 Verdicts
 ------------
 
 ``signoff run signoff/mottramite_evm_eco1.toml --release`` on a checkout of
@@ -73,11 +93,11 @@ build gave (run 41)::
     SIGNOFF PASS mottramite_evm_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-2.3 Open items of release 1.2
+3.3 Open items of release 1.2
 -----------------------------
 
 * Five mutants survive, within the bars (26 of 30, at the bar of 26; 19 of
-  20 in control). Four are release 1.1's (section 3.2). The fifth inverts
+  20 in control). Four are release 1.1's (section 4.2). The fifth inverts
   bit 5 of the CLEAR row address in the grid, and is not caught because
   CLEAR writes zero to every row and the order of its rows is free by the
   specification.
@@ -92,10 +112,10 @@ build gave (run 41)::
 * Release 1.1's open items stand for release 1.2 as well, since the ECO
   keeps its clock tree and hold buffers.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Verdicts
+4.1 Verdicts
 ------------
 
 ``signoff run signoff/mottramite_evm.toml --release`` on a checkout of
@@ -107,7 +127,7 @@ build gave (run 41)::
 On release 1.2's checkout ``50e49cc``, with the same build, release 1.1's
 configuration gave the same verdict again (run 39).
 
-3.2 Open items of release 1.1
+4.2 Open items of release 1.1
 -----------------------------
 
 * The SRAM-input hold buffers were not brought to a quarter of run 23's
@@ -134,7 +154,7 @@ configuration gave the same verdict again (run 39).
 * The Liberty views carry no OCV derate, which at SS is up to about 37 ps
   on a port path (``doc/integration.rst``).
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 ``signoff run signoff/mottramite_evm.toml --release`` on a checkout of

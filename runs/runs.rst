@@ -102,15 +102,35 @@ Run    RTL                     Flow                Stage       WNS clk    TNS   
        ``515794c``             ``21eb05e``         sign-off
 37     ``53bc042``             ``45c5912``         ECO, GDS,   --         --         --         --          --   --             --      --     ``eco1.rst``,
                                                    idle power                                                                                  idle ratio
-38     ``eco/eco1`` with       run 36's build      bench,     --         --         --         --          --   --             --      --     ``eco1.rst``,
+38     ``eco/eco1`` with       run 36's build      bench,      --         --         --         --          --   --             --      --     ``eco1.rst``,
        the added tests                             netlists                                                                                    section 8
-39     ``eco/eco1`` at         run 36's build      release    +18.8      0.0        +8.3       --          0    8,334          52.1    5.4    ``eco1.rst``,
+39     ``eco/eco1`` at         run 36's build      release     +18.8      0.0        +8.3       --          0    8,334          52.1    5.4    ``eco1.rst``,
        ``50e49cc``                                 sign-off                                                                                    section 8
-40     ``eco/eco1`` at         ``1b45ea8``         synthesis  +18.8      0.0        +8.3       --          0    8,334          52.1    5.4    ``eco1.rst``,
+40     ``eco/eco1`` at         ``1b45ea8``         synthesis   +18.8      0.0        +8.3       --          0    8,334          52.1    5.4    ``eco1.rst``,
        ``1b45ea8``                                 to ECO                                                                                      section 9
                                                    sign-off
-41     ``eco/eco1`` at         run 40's build      release    +18.8      0.0        +8.3       --          0    8,334          52.1    5.4    ``eco1.rst``,
+41     ``eco/eco1`` at         run 40's build      release     +18.8      0.0        +8.3       --          0    8,334          52.1    5.4    ``eco1.rst``,
        ``fe2929d``                                 sign-off                                                                                    section 9
+42     ``89288bc``             uncommitted         global      +12.1      0.0        +3.7       0           --   8,001          51.4    5.2    ``release13.rst``
+                               working tree        route
+43     ``10e3c68``             ``10e3c68``         stopped at  --         --         --         --          --   --             --      --     ``release13.rst``
+                                                   global
+                                                   route
+44     ``10e3c68``             ``10e3c68``         synthesis   +3.7       0.0        +4.6       0           0    8,002          51.4    5.3    ``release13.rst``
+                                                   to
+                                                   sign-off
+45     ``10e3c68``             uncommitted         ECO setup   --         --         --         --          --   --             --      --     ``release13.rst``,
+                               working tree        round                                                                                       RSZ-0074
+46     ``10e3c68``             uncommitted         ECO setup   --         --         --         --          --   --             --      --     ``release13.rst``,
+                               working tree        round                                                                                       RSZ-0074
+47     ``10e3c68``             uncommitted         ECO         +3.7       0.0        +4.6       --          0    8,002          51.4    5.3    ``release13.rst``
+                               working tree        round
+48     ``10e3c68``             uncommitted         ECO         +9.4       0.0        +4.6       --          0    8,004          51.4    --     ``release13.rst``
+                               working tree        round
+49     ``10e3c68``             run 44's build      record      +3.7       0.0        +4.6       --          0    8,002          51.4    5.3    ``release13.rst``
+                                                   sign-off
+50     ``10e3c68``             run 44's build      release     +3.7       0.0        +4.6       --          0    8,002          51.4    5.3    ``release13.rst``
+                                                   sign-off
 =====  ======================  ==================  ==========  =========  =========  =========  ==========  ===  =============  ======  =====  ===========================
 
 Run 4 is ``bash .ci/run`` on a clean checkout of ``fa8bebd`` with an empty
@@ -202,30 +222,36 @@ databases, apart from folder names. Run 41 is ``signoff run --release`` of both
 configurations at ``fe2929d`` on run 40's build, and gave SIGNOFF PASS for
 each.
 
+Runs 42 to 50 are release 1.3, with the layer disable in the RTL, and
+``runs/release13.rst`` records them. Run 42 is the trial of the chain
+reorder and the SI hold margin to global route, and run 44 is ``make
+signoff`` from a clean checkout of ``10e3c68``. Runs 45 to 48 are ECO trials
+on copies of run 44's databases, none of which is in the flow, and runs 47
+and 48 give the flow's figures after the ECO round. Runs 49 and 50 are
+``signoff run --record`` and ``--release`` on run 44's build.
+
 2 Current layout
 ================
 
-Run 30 is release 1.1's layout, ``build/mottramite_evm/final.odb`` and
-``final.gds``, built by ``make signoff`` at ``d84a117`` (RTL ``53bc042``).
-Release 1.2 is run 36, the ECO on it in ``build/mottramite_evm_eco1``,
-whose figures ``runs/eco1.rst`` gives beside run 30's.
-Its figures are given below, from the sign-off run unless a script is
-named.
+Run 44 is release 1.3's layout, ``build/mottramite_evm/final.odb`` and
+``final.gds``, built by ``make signoff`` from a clean checkout of
+``10e3c68``. Its figures are given below, from the sign-off run unless a
+script is named. Release 1.2's are in ``runs/eco1.rst`` and
+``runs/release13.rst`` sets the two side by side.
 
 =================================  ==========================================
 Figure                             Value
 =================================  ==========================================
-Cells after synthesis              53,033 (Yosys, flat netlist)
-Cells after routing                65,333 placed cells (sign-off's count)
-Scan flip-flops                    5,869 ``SDFHx1`` in 9 chains
-                                   (``make scan-shift``)
+Cells after synthesis              53,446 (Yosys, flat netlist)
+Cells after routing                61,322 placed cells (sign-off's count)
+Scan flip-flops                    5,894 in 9 chains (``make scan-shift``)
 Core                               347.058 x 140.400 um (48,727 um2), die
                                    50,851 um2
-Utilization                        48.3% at synthesis, 52.0% routed
-Setup, ``clk`` at SS               +22.2 ps
-Hold, worst                        +10.0 ps at FF, both modes
+Utilization                        51.4% routed
+Setup, ``clk`` at SS               +3.7 ps
+Hold, worst                        +4.6 ps at FF, both modes
 Router markers, DRC, LVS           0; ``drc`` and ``lvs`` pass
 Static IR drop                     1.29% on VDD, 1.27% on VSS
-SLVT share                         5.4% of the cells (limit 32%)
-Verdict                            SIGNOFF PASS (``--record`` run)
+SLVT share                         5.3% of the cells (limit 32%)
+Verdict                            SIGNOFF PASS (``--record`` run 49)
 =================================  ==========================================
