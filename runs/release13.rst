@@ -36,9 +36,10 @@ Run    Command and commit                             Result
        VT swaps keeping their wires, working tree     routed again
 48     ECO repair round on run 44's ``5_2_droute``,   setup +9.4 ps after extraction
        setup target 40 ps, working tree
-49     ``signoff run --record`` at ``49852a2`` on     see section 5
+49     ``signoff run --record`` at ``49852a2`` on     SIGNOFF PASS, 28 passed, record written
        run 44's build
-50     ``signoff run --release`` on run 44's build    see section 5
+50     ``signoff run --release`` at ``59b44de`` on    SIGNOFF PASS, 29 passed (section 5)
+       run 44's build
 =====  =============================================  =============================================
 
 Run 44 started at 04:37 and was stopped at the tree stage when run 43, which
@@ -192,6 +193,17 @@ The ``--record`` run (run 49) at ``49852a2`` gave:
    N/A   record       21 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS mottramite_evm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The ``--release`` run (run 50) at ``59b44de``, which is release 1.3, gave:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 60 s
+   PASS  gatesim      24 of 24 items passed, 259 s
+   PASS  slack        42 of 42 items passed, 313 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 
 6 Before and after
 ==================
@@ -218,6 +230,8 @@ Port-register skew, worst corner (ps)      28.9                 36.7 (FF)
 Clock pin slew at TT (ps)                  49.0                 44.7
 Static IR drop, VDD / VSS                  1.29% / 1.27%        1.29% / 1.27%
 Power on the workload, TT (mW)             186.61               186.45
+Standard cells at full load, TT (mW)       27.23                26.91
+Standard cells disarmed, TT (mW)           3.04                 3.07
 Idle ratio, TT (SS)                        11.16% (14.13%)      11.39% (14.25%)
 Wire length (um)                           410,506              408,885
 Router markers, DRC, LVS                   0, pass, pass        0, pass, pass
@@ -311,6 +325,7 @@ buffers, 8 of them chain heads fed from a ``scan_in`` port.
   chains), with 7 hops over 100 um, the longest 219 um, between gated
   subtrees and at the fixed chain ends.
 * The routed SRAM arrivals are reported against their windows by ``make
-  sram-windows``, and are not a bar (Mottramite-EVM design review, R55).
+  sram-windows``, and are not a bar (Mottramite-EVM design review, R55). In
+  run 44 all 24 lie inside them at SS and at FF.
 * Runs 45 to 48 ran in working trees on copies of run 44's databases, and
   none of their changes is committed.

@@ -21,7 +21,7 @@ Release  Commit       Run          Content
 1.1      ``ce37aea``  30           SRAM clocks in windows of their own, hold margin by endpoint
                                    class; RTL of ``53bc042``, flow of ``d84a117``
 1.2      ``50e49cc``  36, 40       LAYER_DISABLE as a functional ECO on release 1.1's database
-1.3      --           44, 49       LAYER_DISABLE in the RTL, built from synthesis; scan chains
+1.3      ``59b44de``  44, 50       LAYER_DISABLE in the RTL, built from synthesis; scan chains
                                    reordered along the clock tree's leaves, SI hold margin of
                                    its own
 =======  ===========  ===========  =================================================================
@@ -37,6 +37,12 @@ inputs the later commits leave unchanged. The record is
 release 1.3's rows of ``runs/signoff.csv`` (run 49) and gave::
 
     SIGNOFF PASS mottramite_evm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Release 1.3 is commit ``59b44de``, where ``signoff run --release`` on the
+same build gave (run 50)::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Setup at SS is +3.7 ps against release 1.2's bar of +15 ps, which stands in
 ``signoff/pending``. Every other bar of release 1.2 is met, and the hold

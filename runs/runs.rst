@@ -127,9 +127,9 @@ Run    RTL                     Flow                Stage       WNS clk    TNS   
                                working tree        round
 48     ``10e3c68``             uncommitted         ECO         +9.4       0.0        +4.6       --          0    8,004          51.4    --     ``release13.rst``
                                working tree        round
-49     ``10e3c68``             run 44's build      record      +3.7       0.0        +4.6       --          0    8,002          51.4    5.3    ``release13.rst``
+49     ``49852a2``             run 44's build      record      +3.7       0.0        +4.6       --          0    8,002          51.4    5.3    ``release13.rst``
                                                    sign-off
-50     ``10e3c68``             run 44's build      release     +3.7       0.0        +4.6       --          0    8,002          51.4    5.3    ``release13.rst``
+50     ``59b44de``             run 44's build      release     +3.7       0.0        +4.6       --          0    8,002          51.4    5.3    ``release13.rst``
                                                    sign-off
 =====  ======================  ==================  ==========  =========  =========  =========  ==========  ===  =============  ======  =====  ===========================
 
@@ -253,5 +253,6 @@ Hold, worst                        +4.6 ps at FF, both modes
 Router markers, DRC, LVS           0; ``drc`` and ``lvs`` pass
 Static IR drop                     1.29% on VDD, 1.27% on VSS
 SLVT share                         5.3% of the cells (limit 32%)
-Verdict                            SIGNOFF PASS (``--record`` run 49)
+Verdict                            SIGNOFF PASS (``--release`` run 50 at
+                                   ``59b44de``)
 =================================  ==========================================

@@ -46,13 +46,18 @@ estimates.
 
 ## Status
 
-The machine's `signoff` command is the sign-off. On run 44's build,
-`signoff run --record` gave (run 49):
+Release 1.3 is commit `59b44de`. The machine's `signoff` command is the
+sign-off, and `signoff run --release` at `59b44de` on run 44's build gave
+(run 50):
 
-    SIGNOFF PASS mottramite_evm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every own check of `make own-checks` passed in run 44, each with its failing
-case: scan shift through all nine chains of the final netlist, the four-state
+Setup at SS is met at +3.7 ps but misses release 1.2's bar of +15 ps, which
+stands open below.
+
+Every own check of `make own-checks` passed in run 44, and every failing
+case among them failed as it must: scan shift through all nine chains of the final netlist, the four-state
 run, both latencies, the idle ratio, the views check, the abstract's size and
 360 pins against release 1.2's (`make lef-match`), the chain rules, the bus
 plan (`doc/bus_plan.rst`, renewed from run 44) and the mutant proofs.
@@ -70,9 +75,9 @@ Open items:
   bound that it does not derive from the RTL.
 - The four-state netlist run counts `scan_out` apart (chain-end flops
   without reset).
-- The routed SRAM arrivals are reported against their windows
-  (`make sram-windows`) and are not a bar. The Liberty views carry no OCV
-  derate.
+- The routed SRAM arrivals are reported against their windows and are not
+  a bar. In run 44 all 24 lie inside them at SS and FF (`make
+  sram-windows`). The Liberty views carry no OCV derate.
 - `bash .ci/run` passed 8 of 8 steps in 13 min 56 s on a clean checkout of
   `22c6948` with an empty home folder.
 
@@ -80,7 +85,7 @@ Open items:
 
 | Release | Commit | Run | Verdict | Build |
 |---|---|---|---|---|
-| 1.3 | this commit (flow of `10e3c68`) | 44, 49 | `--record`: SIGNOFF PASS | `make signoff` at its commit |
+| 1.3 | `59b44de` | 44, 50 | SIGNOFF PASS; setup at SS below the +15 ps bar | `make signoff` at `59b44de` |
 | 1.2 | `50e49cc` | 36, 40 | SIGNOFF PASS, both configurations | `make signoff` at `50e49cc`: release 1.1, then the ECO on its database in `build/mottramite_evm_eco1/` |
 | 1.1 | `ce37aea` | 30 | SIGNOFF PASS | `make signoff` at `ce37aea` |
 | 1.0 | `3bad89c` | 23 | SIGNOFF PASS | `make signoff` at `3bad89c` |
