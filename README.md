@@ -78,8 +78,8 @@ Open items:
 - The routed SRAM arrivals are reported against their windows and are not
   a bar. In run 44 all 24 lie inside them at SS and FF (`make
   sram-windows`). The Liberty views carry no OCV derate.
-- `bash .ci/run` passed 8 of 8 steps in 13 min 56 s on a clean checkout of
-  `22c6948` with an empty home folder.
+- `bash .ci/run` passed 8 of 8 steps on clean checkouts with an empty home
+  folder, in 13 min 56 s at `22c6948` and in 15 min 17 s at `59b44de`.
 
 ## Releases
 
