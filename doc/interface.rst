@@ -97,7 +97,10 @@ repeated. A beat waits in the input in the following cases:
 * it is antenna 15 of subcarrier k and reference beat k is not yet in the
   reference buffer;
 * it is the first beat of a symbol that follows a DMRS symbol, and a gain of
-  that DMRS symbol is not yet written.
+  that DMRS symbol is not yet written;
+* it is a first beat after an alignment error while the reference buffer
+  still discards the beats ahead of the next reference first beat, for at
+  most 8 cycles (section 7.2).
 
 ``obs_tready`` is also low while the core is in reset, which lasts until the
 second ``clk`` edge after ``rst_n`` rises.
@@ -224,8 +227,10 @@ Bit    Command   Effect in the core
                  disarm completes. A CLEAR during a clear runs once more after it.
 3      SWAP      Makes the idle set active at the first beat of the next DMRS
                  symbol once the idle set is loaded, or at once while the block
-                 is disarmed, waiting for a reference first beat, or draining.
-                 The set that was active then counts as not loaded.
+                 is disarmed or draining, or while arming with the reference
+                 stream inside a symbol whose first beat was discarded
+                 (section 7.1). The set that was active then counts as not
+                 loaded.
 =====  ========  ================================================================
 
 The configuration written to CONFIG and the thresholds takes effect at the
@@ -296,7 +301,11 @@ state, so that both halves come from the same update. Any other read of bits
 [63:32] fetches the word anew. Register accesses between the two halves do
 not disturb the holding register. A grid read that ends in ERROR, and a fabric
 reset, empty it. A grid read while the core is in reset takes one wait state
-and then the ERROR response. ``haddr[1:0]`` is ignored in the grid window.
+and then the ERROR response. The slave takes the core to be in reset from the
+second ``hclk`` edge after ``rst_n`` falls to the fourth ``hclk`` edge after
+``rst_n`` rises (section 9). A grid read that is still waiting at the window's
+start gets the ERROR response from the next edge on.
+``haddr[1:0]`` is ignored in the grid window.
 
 The words are laid out as follows.
 
@@ -369,13 +378,42 @@ CONFIG as it is.
 7.1 Arming and pairing
 ----------------------
 
-After ARM the reference side waits for the next reference first beat and
-stores the symbol from there. The observation side then waits for the next
-observation first beat that arrives after that reference first beat, and
-processes from there. Beats before those are discarded. The subcarriers of
-both streams are then paired in order. Sums are added only from the first
-DMRS symbol after arming: a data symbol that comes before it is processed
-but adds nothing.
+After ARM the reference side discards beats up to the next reference first
+beat and stores the symbol from there. The observation side discards beats up
+to the next observation first beat, which is handled as the following table
+gives. The first symbol that is processed is paired with its own reference
+symbol, and the subcarriers of both streams are then paired in order.
+
+=====================================================  ==============================================
+Reference side at the observation first beat           Observation symbol
+=====================================================  ==============================================
+A reference first beat is at the buffer head, and      Paired with the stored reference symbol
+fewer than 168 observation beats were discarded since
+it reached the head
+A reference first beat is at the buffer head, and 168  Paired with the next reference first beat. The
+or more observation beats were discarded since         stored reference beats are discarded
+No reference first beat stored, and the reference      Paired with the next reference first beat
+stream is between symbols (or has sent nothing since
+the core reset)
+No reference first beat stored, and the reference      Discarded, and the next observation first
+stream is inside a symbol whose first beat was         beat is handled by this table
+discarded
+=====================================================  ==============================================
+
+An observation symbol that is paired with the next reference first beat is
+processed at once, and its antenna 15 of subcarrier 0 waits for that beat
+(section 3).
+
+The rule holds for every offset that section 4 allows. The reference leads
+by at most 10 subcarriers, that is 160 observation beats, when the buffer and
+the slice are full, and follows by at most 15 observation beats. A symbol
+has at least 192 observation beats, so a stored first beat of the symbol
+before has at least 176 discarded observation beats behind it, and a
+reference symbol that is in progress at an observation first beat started at
+most 160 observation beats before it.
+
+Sums are added only from the first DMRS symbol after arming: a data symbol
+that comes before it is processed but adds nothing.
 
 7.2 Alignment check
 -------------------
@@ -383,10 +421,13 @@ but adds nothing.
 Each observation subcarrier is paired with the reference beat at the head of
 the buffer. The pair must agree on the first-beat flag, the last-beat flag,
 and, on a first beat, the DMRS flag. On a mismatch or a framing error the
-block sets ALIGN_ERROR, discards the subcarriers in flight, flushes the whole
-reference buffer, and restarts as after arming. Sums are then added again only
-from the next DMRS symbol. The pairing therefore never slips by a whole
-symbol.
+block sets ALIGN_ERROR and discards the subcarriers in flight and the
+reference beat of the failing subcarrier. The buffer then discards its beats
+ahead of the next reference first beat, one a cycle, and keeps that first
+beat and the beats behind it. The next observation first beat is handled by
+the table of section 7.1, with a reference first beat that is already in the
+buffer counted from the error. Sums are then added again only from the next
+DMRS symbol. The pairing therefore never slips by a whole symbol.
 
 7.3 Disarming
 -------------
@@ -423,8 +464,8 @@ Swap request and a weight load                         The load completes first,
                                                        pending, further weight beats wait
 ARM and a symbol start in the same cycle               The order is free: the symbol is either the
                                                        first one processed or skipped
-ARM and a reference first beat in the same cycle       That beat is not stored; arming waits for the
-                                                       next first beat
+ARM and a reference first beat in the same cycle       That beat is not stored, and its observation
+                                                       symbol is discarded (section 7.1)
 CLEAR and a grid read                                  The order is free: the read returns the old
                                                        word or zero
 CLEAR while armed                                      Deferred until the disarm completes
@@ -444,7 +485,10 @@ An AHB transfer in the first cycle after reset ends    Handled as any transfer
 Each reset is asserted asynchronously and released on the second edge of its
 own clock after the pin rises. Each is also carried into the other clock
 domain, and both halves of every crossing are held in reset while either
-domain is in reset. The outcome of a reset of one domain alone is given below.
+domain is in reset. Logic that samples the other domain's reset without
+being reset by it sees it through a further two-stage synchronizer of its
+own clock: the core's disarm on a fabric reset, and the slave's ERROR
+response for grid reads while the core is in reset. The outcome of a reset of one domain alone is given below.
 
 =========================  ==================================================================
 Reset                      Outcome

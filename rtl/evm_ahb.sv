@@ -66,6 +66,7 @@ module evm_ahb (
   logic       control_start;
   logic       byte_access;
   logic       half_access;
+  logic       fetch_start;
   logic [2:0] strobe;
 
   assign transfer        = ahb_hready & ahb_hsel & ((ahb_htrans == HTRANS_NONSEQ) | (ahb_htrans == HTRANS_SEQ));
@@ -80,7 +81,7 @@ module evm_ahb (
   assign write_start     = register_access & ahb_hwrite & !read_only & (ahb_haddr[4:2] != INDEX_CTRL);
   assign control_start   = register_access & ahb_hwrite & (ahb_haddr[4:2] == INDEX_CTRL);
   assign grid_start      = transfer & size_legal & grid_window & !ahb_hwrite;
-  assign grid_fetch      = grid_start & !grid_held;
+  assign fetch_start     = grid_start & !grid_held;
   assign grid_address    = ahb_haddr[13:2];
 
   // Byte lanes 0 to 2, the only ones that hold register bits
@@ -117,20 +118,22 @@ module evm_ahb (
   assign command_issue = control_q & command_legal & !command_busy;
   assign command_error = control_q & !command_legal;
 
-  // A word that arrives in the cycle in which the core reset is first seen
-  // still completes the read. Only resp_q then samples core_in_reset, which
-  // is asserted asynchronously.
+  // core_in_reset comes through a synchronizer, so it changes an edge or two
+  // after the handshake is held or freed. A fetch sends its request only
+  // while core_in_reset is low. A fetch taken while it is high ends in ERROR
+  // through fetch_lost_q, also when core_in_reset falls right after it, and
+  // one whose request met the held handshake ends in ERROR once
+  // core_in_reset rises. A word that arrives in the cycle in which the reset
+  // is first seen still completes the read.
+  assign grid_fetch  = fetch_start & !core_in_reset;
   assign grid_loaded = fetch_q & !resp_q & grid_done;
   assign fetch_error = fetch_q & !grid_done & (core_in_reset | fetch_lost_q);
 
-  // A fetch taken in the last cycle of a core reset sends no request, since
-  // the handshake is still held, and core_in_reset falls right after it. The
-  // flag keeps that fetch on its way to the ERROR response.
   always_ff @(posedge hclk) begin
     if (!reset_n) begin
       fetch_lost_q <= 1'b0;
     end else if (ahb_hready) begin
-      fetch_lost_q <= grid_fetch & core_in_reset;
+      fetch_lost_q <= fetch_start & core_in_reset;
     end
   end
 
@@ -145,12 +148,12 @@ module evm_ahb (
       fetch_q          <= 1'b0;
       grid_read_q      <= 1'b0;
     end else if (ahb_hready) begin
-      ready_q          <= !(access_error | control_start | grid_fetch);
+      ready_q          <= !(access_error | control_start | fetch_start);
       resp_q           <= access_error;
       register_read_q  <= read_start;
       register_write_q <= write_start;
       control_q        <= control_start;
-      fetch_q          <= grid_fetch;
+      fetch_q          <= fetch_start;
       grid_read_q      <= grid_start;
     end else begin
       ready_q          <= ready_q | resp_q | command_issue | grid_loaded;

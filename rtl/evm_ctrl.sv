@@ -18,6 +18,7 @@ module evm_ctrl (
   input  logic        host_reset,
 
   input  logic        enter,
+  input  logic        discarded,
   input  logic        head_last,
   input  logic        beat_valid,
   input  logic        beat_first,
@@ -34,7 +35,8 @@ module evm_ctrl (
   input  logic        handoff_dmrs,
   input  logic        handoff_symbol_last,
 
-  input  logic        reference_started,
+  input  logic        reference_in_symbol,
+  input  logic        reference_purging,
   input  logic        reference_valid,
   input  logic        reference_first,
   input  logic        reference_dmrs,
@@ -60,7 +62,8 @@ module evm_ctrl (
   output logic        kill,
   output logic        gains_valid,
   output logic        reference_store,
-  output logic        reference_wait_first,
+  output logic        reference_seek,
+  output logic        reference_flush,
   output logic        reference_pop,
   output logic        read_armed,
   output logic        read_set,
@@ -109,8 +112,10 @@ module evm_ctrl (
   assign realign  = beat_valid && (beat_error || (beat_last_antenna && mismatch));
   assign paired   = beat_valid && beat_last_antenna && !beat_error;
 
+  // A framing error also drops the reference beat of its subcarrier, so that
+  // the restart looks for a first beat behind it.
   assign kill          = realign;
-  assign reference_pop = paired;
+  assign reference_pop = paired || (beat_valid && beat_error && reference_valid);
 
   // ---------------------------------------------------------------- commands
 
@@ -174,6 +179,50 @@ module evm_ctrl (
   assign core_corr_threshold   = corr_threshold_q;
   assign core_energy_threshold = energy_threshold_q;
 
+  // ---------------------------------------------------------------- choosing the reference symbol
+
+  // An observation first beat pairs with a stored reference first beat unless
+  // STALE_BEATS observation beats or more were discarded since it reached the
+  // head, and otherwise with the next reference first beat. The reference
+  // leads by at most 160 beats, and a stored first beat of the previous
+  // symbol has at least 176 discarded beats behind it. A reference symbol
+  // whose first beat was missed takes its observation symbol with it.
+  localparam logic [7:0] STALE_BEATS = 8'd168;
+
+  logic       waiting;
+  logic       candidate;
+  logic       stale;
+  logic       restart;
+  logic [7:0] discard_count_q;
+  logic       reference_seek_q;
+  logic       reference_flush_q;
+
+  assign waiting   = state_q == ARM_REFERENCE || state_q == ARM_OBSERVE;
+  assign candidate = reference_valid && reference_first;
+  assign stale     = discard_count_q >= STALE_BEATS;
+  assign observe   = state_q == ARM_OBSERVE
+                  || (state_q == ARM_REFERENCE && (candidate || reference_purging || !reference_in_symbol));
+  assign restart   = state_q == ARM_OBSERVE && enter && stale;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      discard_count_q   <= '0;
+      reference_seek_q  <= 1'b0;
+      reference_flush_q <= 1'b0;
+    end else begin
+      if (state_q != ARM_OBSERVE) begin
+        discard_count_q <= '0;
+      end else if (discarded && !(&discard_count_q)) begin
+        discard_count_q <= discard_count_q + 8'd1;
+      end
+      reference_seek_q  <= arm_go || realign || restart;
+      reference_flush_q <= restart;
+    end
+  end
+
+  assign reference_seek  = reference_seek_q;
+  assign reference_flush = reference_flush_q;
+
   // ---------------------------------------------------------------- states
 
   always_comb begin
@@ -187,7 +236,9 @@ module evm_ctrl (
       ARM_REFERENCE: begin
         if (disarm_request_q) begin
           state_next = DRAIN;
-        end else if (reference_started) begin
+        end else if (enter) begin
+          state_next = RUN;
+        end else if (candidate) begin
           state_next = ARM_OBSERVE;
         end
       end
@@ -222,12 +273,10 @@ module evm_ctrl (
   end
 
   assign run             = state_q == RUN;
-  assign observe         = state_q == ARM_OBSERVE;
   assign read_armed      = state_q == ARM_REFERENCE || state_q == ARM_OBSERVE || state_q == RUN;
   assign datapath_enable = state_q != DISARMED;
 
-  assign reference_store      = state_q == ARM_OBSERVE || state_q == RUN || (state_q == DRAIN && beat_valid);
-  assign reference_wait_first = state_q == ARM_REFERENCE;
+  assign reference_store = read_armed || (state_q == DRAIN && beat_valid);
 
   // ---------------------------------------------------------------- gains after a DMRS symbol
 
@@ -270,21 +319,22 @@ module evm_ctrl (
   assign gains_valid = gains_valid_q;
 
   assign hold = realign
+             || (waiting && reference_purging)
              || (position_start && (dmrs_wait_q || disarm_request_q))
              || (position_last_antenna && !reference_valid);
 
   // ---------------------------------------------------------------- weight sets
 
   // In a run the swap waits for a DMRS first beat whose read took both sets.
-  // Outside a run it takes effect at once, except while waiting for the
-  // first observation beat, whose read may already have been issued.
+  // Outside a run it takes effect at once, except while an observation first
+  // beat may start, because its read may already have been issued.
   logic active_set_q;
   logic swap_request_q;
   logic take_idle;
 
   assign swap_ready = swap_request_q && loaded && !load_writing;
   assign take_idle  = station_dual && beat_valid && beat_first && beat_dmrs && !beat_error;
-  assign swap_done  = (state_q == RUN) ? take_idle : (state_q != ARM_OBSERVE && swap_ready);
+  assign swap_done  = (state_q == RUN) ? take_idle : (!observe && swap_ready);
 
   assign swap_request_next = (swap_request_q || command_swap) && !swap_done;
 

@@ -20,6 +20,7 @@ module evm_obs_in (
   input  logic        position_symbol_end,
 
   output logic        enter,
+  output logic        discarded,
   output logic        head_first,
   output logic        head_dmrs,
   output logic        head_last,
@@ -49,21 +50,30 @@ module evm_obs_in (
   assign head_dmrs   = skid_valid_q ? skid_flags_q[1] : obs_tuser[1];
   assign head_last   = skid_valid_q ? skid_flags_q[2] : obs_tlast;
 
-  // A beat outside a run is taken and dropped, and only a waiting beat of a
-  // run stays at the head.
-  assign enter           = head_valid && !hold && (run || (observe && head_first));
-  assign consume         = head_valid && !(hold && run);
+  // A beat outside a run is taken and dropped, except a first beat that may
+  // start a symbol, which stays at the head while held.
+  logic start;
+
+  assign start           = observe && head_first;
+  assign enter           = head_valid && !hold && (run || start);
+  assign consume         = head_valid && !(hold && (run || start));
   assign skid_valid_next = head_valid && !consume;
+
+  logic discarded_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready_q      <= 1'b0;
       skid_valid_q <= 1'b0;
+      discarded_q  <= 1'b0;
     end else begin
       ready_q      <= !skid_valid_next;
       skid_valid_q <= skid_valid_next;
+      discarded_q  <= consume && !enter;
     end
   end
+
+  assign discarded = discarded_q;
 
   always_ff @(posedge clk) begin
     if (!skid_valid_q && skid_valid_next) begin

@@ -93,8 +93,23 @@ module mottramite_evm (
   // Handshake registers of both domains are held while either domain is in reset
   assign core_handshake_reset_n   = core_reset_n & fabric_reset_in_core_n;
   assign fabric_handshake_reset_n = fabric_reset_n & core_reset_in_fabric_n;
-  assign core_in_reset            = !core_reset_in_fabric_n;
-  assign host_reset               = !fabric_reset_in_core_n;
+
+  // Logic that samples the other domain's reset, and is not reset by it,
+  // sees it only through a synchronizer of its own clock, because the
+  // assertion is asynchronous.
+  evm_sync u_core_in_reset_sync (
+    .clk     (hclk),
+    .reset_n (fabric_reset_n),
+    .d       (!core_reset_in_fabric_n),
+    .q       (core_in_reset)
+  );
+
+  evm_sync u_host_reset_sync (
+    .clk     (clk),
+    .reset_n (core_reset_n),
+    .d       (!fabric_reset_in_core_n),
+    .q       (host_reset)
+  );
 
   // --------------------------------------------------------------------------
   // Host interface
@@ -327,6 +342,7 @@ module mottramite_evm (
   logic         hold;
   logic         kill;
   logic         enter;
+  logic         discarded;
   logic         head_first;
   logic         head_dmrs;
   logic         head_last;
@@ -355,9 +371,11 @@ module mottramite_evm (
 
   // Reference buffer
   logic         reference_store;
-  logic         reference_wait_first;
+  logic         reference_seek;
+  logic         reference_flush;
   logic         reference_pop;
-  logic         reference_started;
+  logic         reference_in_symbol;
+  logic         reference_purging;
   logic         reference_valid;
   logic         reference_first;
   logic         reference_dmrs;
@@ -469,6 +487,7 @@ module mottramite_evm (
     .position_start      (position_start),
     .position_symbol_end (position_symbol_end),
     .enter               (enter),
+    .discarded           (discarded),
     .head_first          (head_first),
     .head_dmrs           (head_dmrs),
     .head_last           (head_last),
@@ -596,9 +615,11 @@ module mottramite_evm (
     .ref_tlast  (ref_last),
     .ref_tuser  (ref_flags),
     .store      (reference_store),
-    .wait_first (reference_wait_first),
+    .seek       (reference_seek),
+    .flush      (reference_flush),
     .pop        (reference_pop),
-    .started    (reference_started),
+    .in_symbol  (reference_in_symbol),
+    .purging    (reference_purging),
     .head_valid (reference_valid),
     .head_first (reference_first),
     .head_dmrs  (reference_dmrs),
@@ -619,6 +640,7 @@ module mottramite_evm (
     .config_energy_threshold (config_energy_threshold),
     .host_reset              (host_reset),
     .enter                   (enter),
+    .discarded               (discarded),
     .head_last               (head_last),
     .beat_valid              (beat_valid),
     .beat_first              (beat_first),
@@ -634,7 +656,8 @@ module mottramite_evm (
     .handoff_valid           (handoff_valid),
     .handoff_dmrs            (handoff_dmrs),
     .handoff_symbol_last     (handoff_symbol_last),
-    .reference_started       (reference_started),
+    .reference_in_symbol     (reference_in_symbol),
+    .reference_purging       (reference_purging),
     .reference_valid         (reference_valid),
     .reference_first         (reference_first),
     .reference_dmrs          (reference_dmrs),
@@ -657,7 +680,8 @@ module mottramite_evm (
     .kill                    (kill),
     .gains_valid             (gains_valid),
     .reference_store         (reference_store),
-    .reference_wait_first    (reference_wait_first),
+    .reference_seek          (reference_seek),
+    .reference_flush         (reference_flush),
     .reference_pop           (reference_pop),
     .read_armed              (read_armed),
     .read_set                (read_set),

@@ -35,7 +35,8 @@ module control_cut (
   input  logic        handoff_valid,
   input  logic        handoff_dmrs,
   input  logic        handoff_symbol_last,
-  input  logic        reference_started,
+  input  logic        reference_in_symbol,
+  input  logic        reference_purging,
   input  logic        reference_valid,
   input  logic        reference_first,
   input  logic        reference_dmrs,
@@ -54,6 +55,7 @@ module control_cut (
 
   // Every signal leaving the cut
   output logic        enter,
+  output logic        discarded,
   output logic        head_first,
   output logic        head_dmrs,
   output logic        head_last,
@@ -69,7 +71,8 @@ module control_cut (
   output logic        kill,
   output logic        gains_valid,
   output logic        reference_store,
-  output logic        reference_wait_first,
+  output logic        reference_seek,
+  output logic        reference_flush,
   output logic        reference_pop,
   output logic        read_armed,
   output logic        read_set,
@@ -105,6 +108,7 @@ module control_cut (
     .position_start      (position_start),
     .position_symbol_end (position_symbol_end),
     .enter               (enter),
+    .discarded           (discarded),
     .head_first          (head_first),
     .head_dmrs           (head_dmrs),
     .head_last           (head_last),
@@ -130,6 +134,7 @@ module control_cut (
     .saturated_enable        (saturated_enable),
     .host_reset              (host_reset),
     .enter                   (enter),
+    .discarded               (discarded),
     .head_last               (head_last),
     .beat_valid              (beat_valid),
     .beat_first              (beat_first),
@@ -145,7 +150,8 @@ module control_cut (
     .handoff_valid           (handoff_valid),
     .handoff_dmrs            (handoff_dmrs),
     .handoff_symbol_last     (handoff_symbol_last),
-    .reference_started       (reference_started),
+    .reference_in_symbol     (reference_in_symbol),
+    .reference_purging       (reference_purging),
     .reference_valid         (reference_valid),
     .reference_first         (reference_first),
     .reference_dmrs          (reference_dmrs),
@@ -167,7 +173,8 @@ module control_cut (
     .kill                    (kill),
     .gains_valid             (gains_valid),
     .reference_store         (reference_store),
-    .reference_wait_first    (reference_wait_first),
+    .reference_seek          (reference_seek),
+    .reference_flush         (reference_flush),
     .reference_pop           (reference_pop),
     .read_armed              (read_armed),
     .read_set                (read_set),
@@ -186,7 +193,7 @@ module control_cut (
     .core_status             (core_status)
   );
 
-  // ARM_OBSERVE and RUN are exactly observe and run
-  assign store_mismatch = reference_store != (observe || run || beat_valid);
+  // The mutant's term with beat_valid in every state
+  assign store_mismatch = reference_store != (read_armed || beat_valid);
 
 endmodule

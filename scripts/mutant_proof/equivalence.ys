@@ -23,10 +23,13 @@ sat -verify -tempinduct -prove trigger 0 \
     -prove gold.u_ctrl.corr_threshold_q gate.u_ctrl.corr_threshold_q \
     -prove gold.u_ctrl.disarm_request_q gate.u_ctrl.disarm_request_q \
     -prove gold.u_ctrl.disarmed_q gate.u_ctrl.disarmed_q \
+    -prove gold.u_ctrl.discard_count_q gate.u_ctrl.discard_count_q \
     -prove gold.u_ctrl.dmrs_handed_q gate.u_ctrl.dmrs_handed_q \
     -prove gold.u_ctrl.dmrs_wait_q gate.u_ctrl.dmrs_wait_q \
     -prove gold.u_ctrl.energy_threshold_q gate.u_ctrl.energy_threshold_q \
     -prove gold.u_ctrl.layer_disable_q gate.u_ctrl.layer_disable_q \
+    -prove gold.u_ctrl.reference_flush_q gate.u_ctrl.reference_flush_q \
+    -prove gold.u_ctrl.reference_seek_q gate.u_ctrl.reference_seek_q \
     -prove gold.u_ctrl.gains_valid_q gate.u_ctrl.gains_valid_q \
     -prove gold.u_ctrl.state_q gate.u_ctrl.state_q \
     -prove gold.u_ctrl.status_q gate.u_ctrl.status_q \
@@ -39,6 +42,7 @@ sat -verify -tempinduct -prove trigger 0 \
     -prove gold.u_obs_in.beat_last_q gate.u_obs_in.beat_last_q \
     -prove gold.u_obs_in.beat_sample_q gate.u_obs_in.beat_sample_q \
     -prove gold.u_obs_in.beat_valid_q gate.u_obs_in.beat_valid_q \
+    -prove gold.u_obs_in.discarded_q gate.u_obs_in.discarded_q \
     -prove gold.u_obs_in.ready_q gate.u_obs_in.ready_q \
     -prove gold.u_obs_in.skid_flags_q gate.u_obs_in.skid_flags_q \
     -prove gold.u_obs_in.skid_sample_q gate.u_obs_in.skid_sample_q \
