@@ -27,7 +27,8 @@ same way, first as a plan (R35 to R39) and then by a new reader who had only
 the requirements, the specification and the ECO's plan (R40 to R48).
 Release 1.3, which takes the layer disable into the RTL and recovers the
 hold buffers of the scan paths, was read by one new reader who had the
-requirements and its plan (R49 to R55).
+requirements and its plan (R49 to R55). Release 1.4 mends three faults found
+in release 1.3's RTL (R56 to R58).
 The last column names the
 testbench run (by its plusargs) or the flow run that covers the fault. Each
 testbench run named for R1 to R34 passed on the final RTL of release 1.1
@@ -77,9 +78,9 @@ the covering test or run.
      - Arming inside the 64-cycle reference lead discarded reference beats
        of subcarriers 0 to 3, so subcarrier k was paired with reference k+4.
      - Serious
-     - The reference side arms at its next first beat and the observation
-       side at its next first beat after that, and every pairing checks the
-       framing flags.
+     - The reference side stores from its next first beat, each observation
+       first beat is paired by the reference stream's position (R56), and
+       every pairing checks the framing flags.
      - ``test=arming``
    * - R5
      - Gates closing one or two cycles after the last beat cut off layer 3,
@@ -188,9 +189,9 @@ the covering test or run.
        that dropped reference beats up to the next first beat paired every
        later symbol with the previous symbol's reference.
      - Serious
-     - On an alignment error the whole reference buffer is flushed and both
-       sides restart as after arming, and every pairing checks the first and
-       last flags.
+     - An alignment error restarts the pairing by the reference stream's
+       position (R56, R57), and every pairing checks the first and last
+       flags.
      - ``test=small``, ``test=arming``
    * - R20
      - A grid read whose address phase fell in the last ``hclk`` cycle of a
@@ -510,3 +511,44 @@ the covering test or run.
      - Routed arrivals are reported against the windows, and sign-off's
        setup and hold into the macros are the bar.
      - ``make sram-windows``, setup and hold in sign-off, run 44
+   * - R56
+     - ARM in effect, observation first beat of a DMRS symbol A at cycle 0
+       and its reference first beat at cycle 1, within the 15 beats by which
+       the reference may follow. A's observation was dropped while arming
+       waited for a reference first beat, and B's observation was paired
+       with A's reference without an error. With the same lag every restart
+       slipped again.
+     - Serious
+     - Each observation first beat is paired by the reference stream's
+       position: with a stored reference first beat unless 168 or more
+       observation beats were discarded since it reached the head, with the
+       next reference first beat when the stream is between symbols, and
+       not at all when the reference symbol in progress lost its first
+       beat. The buffer follows the stream's framing in every state.
+     - ``test=arming``
+   * - R57
+     - At the nominal lead, a framing error on beat 183 of the third of seven
+       one-RB symbols, after the second symbol's gain wait had let the
+       reference fill the buffer. The flush discarded the fourth symbol's
+       first beat, so the fourth observation symbol met the fifth
+       reference symbol, and every later symbol slipped, with or without
+       ALIGN_ERROR. R19's fix did not cover a reference that leads by more
+       than the rest of the faulty symbol.
+     - Serious
+     - An error pops the failing subcarrier's reference beat and the buffer
+       then pops only the beats ahead of the next reference first beat,
+       keeping later symbols. The next observation first beat is paired by
+       the rule of R56.
+     - ``test=small``
+   * - R58
+     - ``hresetn`` falling within the setup and hold window of a ``clk``
+       edge in RUN could leave ``disarm_request_q`` metastable and split the
+       three bits of the state register, and ``rst_n`` falling during a
+       grid fetch could put a metastable level on ``ahb_hresp``. Both
+       registers sampled the other domain's asynchronously asserted reset
+       without being reset by it.
+     - Minor
+     - That reset reaches such registers only through a two-stage
+       ``evm_sync`` of the sampling clock. A fetch sends its request only
+       while the slave's synchronized view shows the core out of reset.
+     - ``test=core_reset``, ``test=host_reset``

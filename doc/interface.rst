@@ -86,7 +86,8 @@ Bits                   Meaning
 It is a framing error when a first beat arrives anywhere but at the start
 of a symbol, or a last beat on another antenna than 15 or on a subcarrier that
 does not close an RB. A framing error is handled as an alignment error
-(section 7).
+(section 7). Only beats that are processed are checked. Beats discarded while
+disarmed or while waiting for a first beat raise no error.
 
 Each beat passes a two-entry register slice at the port, and ``obs_tready``
 is the slice's own ready register. While ``obs_tvalid`` stays high,
@@ -97,11 +98,13 @@ repeated. A beat waits in the input in the following cases:
 * it is antenna 15 of subcarrier k and reference beat k is not yet in the
   reference buffer;
 * it is the first beat of a symbol that follows a DMRS symbol, and a gain of
-  that DMRS symbol is not yet written;
+  that DMRS symbol is not yet written, at most 186 cycles after that symbol's
+  last beat;
 * it is a first beat after an alignment error while the reference buffer
   still discards the beats ahead of the next reference first beat, for at
   most 8 cycles (section 7.2).
 
+A symbol starts when its first beat enters the input register.
 ``obs_tready`` is also low while the core is in reset, which lasts until the
 second ``clk`` edge after ``rst_n`` rises.
 
@@ -219,10 +222,12 @@ arrives has no effect, except where the table defers it.
 Bit    Command   Effect in the core
 =====  ========  ================================================================
 0      ARM       Copies CONFIG and both thresholds into the core and arms. Ignored
-                 while armed. Deferred while a clear runs, and cancelled by a
-                 DISARM or a fabric reset while deferred.
-1      DISARM    Disarms at the end of the current observation symbol, or at once
-                 while no symbol has started since arming.
+                 while armed. Deferred while a clear runs, a repeated clear
+                 included, and cancelled by a DISARM or a fabric reset while
+                 deferred.
+1      DISARM    Disarms after the last beat of the symbol in progress, or at
+                 once between symbols, so a symbol whose first beat still waits
+                 for gains is discarded.
 2      CLEAR     Writes zero to every grid word. Deferred while armed, until the
                  disarm completes. A CLEAR during a clear runs once more after it.
 3      SWAP      Makes the idle set active at the first beat of the next DMRS
@@ -294,14 +299,18 @@ Address bits        Meaning
 ==================  ========================================================
 
 A read of bits [31:0] fetches the whole 64-bit word from the core, with wait
-states until it arrives, and keeps bits [63:32] in a holding register. A read
+states until it arrives, and keeps bits [63:32] in a holding register. A fetch
+takes 5 wait states while the addressed macro is free, at most 7 while the
+datapath holds it for one read-modify-write, and at most 126 while a clear
+runs, because it then waits for the rest of the clear's 256 core cycles. A read
 of bits [63:32] that directly follows the read of bits [31:0] of the same
 word, with no other grid read between, returns the held half with no wait
 state, so that both halves come from the same update. Any other read of bits
 [63:32] fetches the word anew. Register accesses between the two halves do
 not disturb the holding register. A grid read that ends in ERROR, and a fabric
-reset, empty it. A grid read while the core is in reset takes one wait state
-and then the ERROR response. The slave takes the core to be in reset from the
+reset, empty it. A read of the held half is answered from the holding
+register, also while the core is in reset. Any other grid read while the core
+is in reset takes one wait state and then the ERROR response. The slave takes the core to be in reset from the
 second ``hclk`` edge after ``rst_n`` falls to the fourth ``hclk`` edge after
 ``rst_n`` rises (section 9). A grid read that is still waiting at the window's
 start gets the ERROR response from the next edge on.
@@ -393,24 +402,21 @@ it reached the head
 A reference first beat is at the buffer head, and 168  Paired with the next reference first beat. The
 or more observation beats were discarded since         stored reference beats are discarded
 No reference first beat stored, and the reference      Paired with the next reference first beat
-stream is between symbols (or has sent nothing since
-the core reset)
+stream is between symbols
 No reference first beat stored, and the reference      Discarded, and the next observation first
 stream is inside a symbol whose first beat was         beat is handled by this table
 discarded
 =====================================================  ==============================================
 
-An observation symbol that is paired with the next reference first beat is
-processed at once, and its antenna 15 of subcarrier 0 waits for that beat
+After a core reset the reference stream counts as inside a symbol until its
+first last beat. An observation symbol that is paired with the next
+reference first beat is processed at once, and its antenna 15 of subcarrier 0 waits for that beat
 (section 3).
 
-The rule holds for every offset that section 4 allows. The reference leads
-by at most 10 subcarriers, that is 160 observation beats, when the buffer and
-the slice are full, and follows by at most 15 observation beats. A symbol
-has at least 192 observation beats, so a stored first beat of the symbol
-before has at least 176 discarded observation beats behind it, and a
-reference symbol that is in progress at an observation first beat started at
-most 160 observation beats before it.
+The rule pairs each symbol with its own reference at every offset that
+section 4 allows, from a reference 10 subcarriers ahead (buffer and slice
+full) to one that follows by 15 observation beats. The specification, section
+7.1, derives the bound of 168.
 
 Sums are added only from the first DMRS symbol after arming: a data symbol
 that comes before it is processed but adds nothing.
@@ -432,8 +438,9 @@ DMRS symbol. The pairing therefore never slips by a whole symbol.
 7.3 Disarming
 -------------
 
-DISARM takes effect after the last beat of the current observation symbol.
-The pipeline then drains, the last RB's sums are written, the reference
+DISARM takes effect after the last beat of the observation symbol in
+progress, or at once between symbols, also while a first beat waits for
+gains (section 3). The pipeline then drains, the last RB's sums are written, the reference
 buffer is flushed, and DISARMED is set. A DISARM while the block is still
 waiting for its first beats takes effect as soon as the back end is idle,
 which is within a few cycles. A fabric reset alone acts as a DISARM.
@@ -442,8 +449,9 @@ which is within a few cycles. A fabric reset alone acts as a DISARM.
 ---------------
 
 The lanes read the active set. SWAP is pending until the idle set is loaded
-and the next DMRS symbol starts, and the new set is then used from that
-symbol's first beat. Gains are therefore always estimated with the weights
+when a DMRS symbol's first beat enters the input register, and the new set is
+then used from that symbol's first beat. A load that completes while that
+first beat waits for gains therefore swaps at that symbol. Gains are therefore always estimated with the weights
 that they equalize. A load that starts while a swap is pending and the idle
 set is not yet loaded is allowed, and the swap waits for it to complete.
 
@@ -470,6 +478,13 @@ CLEAR and a grid read                                  The order is free: the re
                                                        word or zero
 CLEAR while armed                                      Deferred until the disarm completes
 ARM while a clear runs                                 Deferred until the clear completes
+DISARM and a deferred ARM                              The ARM is cancelled and no DISARMED is raised
+A weight load's last beat taken less than 4 cycles     The order is free: that symbol uses the old set
+before a DMRS first beat enters the input register,    or the new one
+with a swap pending
+SWAP while arming, and the reference stream ending     The order is free: the swap takes effect at once
+a symbol whose first beat was discarded or storing     or at the next DMRS symbol
+a first beat
 CONFIG write while an ARM is crossing or deferred      The ARM takes CONFIG as it stood when the ARM's
                                                        CTRL write completed. The later write takes
                                                        effect at the next ARM
@@ -488,19 +503,22 @@ domain, and both halves of every crossing are held in reset while either
 domain is in reset. Logic that samples the other domain's reset without
 being reset by it sees it through a further two-stage synchronizer of its
 own clock: the core's disarm on a fabric reset, and the slave's ERROR
-response for grid reads while the core is in reset. The outcome of a reset of one domain alone is given below.
+response for grid reads while the core is in reset. The outcome of a reset of
+one domain alone is given below.
 
 =========================  ==================================================================
 Reset                      Outcome
 =========================  ==================================================================
 ``rst_n`` alone            The core disarms at once and loses its configuration copy,
-                           weight set state and any symbol in flight. Grid and weight
-                           memories keep their contents. A grid read in progress ends
-                           with an ERROR response. Stream ports hold ready low
+                           weight set state, a deferred ARM or CLEAR, and any symbol
+                           in flight. Grid and weight memories keep their contents.
+                           A grid read in progress ends with an ERROR response.
+                           Stream ports hold ready low
 ``hresetn`` alone          Registers return to their reset values and ``irq`` falls.
                            The core disarms at the end of the current symbol and keeps
-                           the stored sums, its weight sets and the configuration copy
-                           that it took at ARM until it has disarmed
+                           the stored sums, its weight sets, a pending swap and the
+                           configuration copy that it took at ARM until it has
+                           disarmed
 Both                       Both of the above
 =========================  ==================================================================
 

@@ -20,7 +20,10 @@ AHB-Lite and forms EVM.
 The block is one flat level, ``mottramite_evm``, in ASAP7 with 24
 ``fakeram_256x64`` macros and about 50,000 standard cells at ``LANES = 4``.
 It processes one subcarrier every 64 / ``LANES`` cycles of the 1.0625 GHz core
-clock, which is 66 M subcarrier-symbols/s at four lanes. The ports, framing,
+clock, which is 66.4 M subcarrier-symbols/s at four lanes. After each DMRS
+symbol the next symbol waits at most 186 cycles for the last gains, so a slot
+of 14 symbols of 256 RBs with four DMRS symbols takes at most 688,872 cycles,
+which sustains 66.3 M subcarrier-symbols/s. The ports, framing,
 registers and the outcome of every meeting of requests are given in the
 Mottramite-EVM interface document, which is part of this specification.
 
@@ -183,8 +186,8 @@ quotient bit a cycle. A valid layer takes 43 cycles (normalization, K and the
 first numerator in 10, then two quotients of 15 steps with one cycle of set-up
 each, and one to finish), which is 21.5 cycles per real quotient, and an
 invalid layer 1 cycle. The four complex gains of an RB are written within 174
-cycles of the RB's last subcarrier, inside the 192 cycles of an RB at four
-lanes. The divider keeps the four layers' (C, P) of one RB while the estimator
+cycles of layer 3's estimator sum for the RB's last subcarrier (edge 12 of
+section 6), inside the 192 cycles of an RB at four lanes. The divider keeps the four layers' (C, P) of one RB while the estimator
 sums the next.
 
 The estimate word written for RB r and layer L holds gI, gQ, CnI[15:4],
@@ -289,20 +292,39 @@ in the cases that the interface document, section 3, lists.
 State           Meaning
 ==============  ==================================================================
 DISARMED        Streams discarded, datapath clocks stopped
-ARM_REFERENCE   Waiting for a reference first beat
-ARM_OBSERVE     Waiting for an observation first beat
+ARM_REFERENCE   Arming or restarting, no reference first beat at the buffer head
+ARM_OBSERVE     A reference first beat at the buffer head, waiting for an
+                observation first beat
 RUN             Pairing and processing symbols
 DRAIN           Last symbol accepted, waiting for the pipeline and sums
 ==============  ==================================================================
 
 ARM moves DISARMED to ARM_REFERENCE. A DISARM (or a fabric reset alone) in
 ARM_REFERENCE or ARM_OBSERVE moves to DRAIN at once, and in RUN it moves to
-DRAIN after the last beat of the current symbol. DRAIN returns to DISARMED
+DRAIN after the last beat of the symbol in progress, or at once between
+symbols, also while a first beat waits for gains. DRAIN returns to DISARMED
 when the front end and the back end are idle, and the reference buffer is
 emptied once the last subcarrier has been paired. An ARM that arrives while a
-clear runs takes its configuration copy at once and waits for the clear. An alignment
-or framing error in RUN flushes the pipeline and the buffer and returns to
+clear runs takes its configuration copy at once and waits for the clear. An
+alignment or framing error in RUN flushes the pipeline and returns to
 ARM_REFERENCE.
+
+The reference buffer follows the reference stream's framing in every state
+with one flag, set by a first beat and cleared by a last beat. After ARM and
+after an error it seeks: it pops entries ahead of the next first beat, one a
+cycle, and into an empty buffer it keeps only a first beat. ARM_REFERENCE
+moves to ARM_OBSERVE when a first beat reaches the head. In either state an
+observation first beat enters the input register and starts RUN as the
+interface document, section 7.1, gives: with the stored first beat while fewer
+than 168 observation beats were discarded in ARM_OBSERVE, and otherwise with
+the next reference first beat, the buffer then being emptied and seeking
+again. In ARM_REFERENCE a first beat is discarded while the stream flag shows
+a reference symbol whose first beat was discarded, and waits while the buffer
+still pops entries. The bound of 168 lies between the largest lead that the
+buffer and the port slice allow (10 subcarriers, 160 observation beats) and
+the smallest count behind a first beat of the symbol before (192 beats of a
+one-RB symbol less the 15 by which the reference may follow and the first beat
+itself, 176). A framing error also pops the reference beat of its subcarrier.
 
 7.2 Weight sets
 ---------------
@@ -311,8 +333,8 @@ The control keeps the active set, the idle set's loaded flag and the swap
 request. The loaded flag clears at the first beat of a load and at a swap,
 and sets after a good last beat. A swap takes effect when the swap is
 requested, the idle set is loaded, and either a DMRS symbol's first beat
-enters the input register in ARM_OBSERVE or RUN, or the block is in another
-state. The weight banks are read in ARM_REFERENCE, ARM_OBSERVE and RUN.
+enters the input register, or no observation first beat can enter (DISARMED,
+DRAIN, and ARM_REFERENCE while a first beat would be discarded). The weight banks are read in ARM_REFERENCE, ARM_OBSERVE and RUN.
 
 7.3 Counting
 ------------
@@ -352,9 +374,13 @@ Four channels cross between the clocks, each in ``evm_cdc``:
 * Status, core to fabric: one two-stage synchronizer for each bit of STATUS.
 
 Every toggle passes a two-stage ``evm_sync``. The handshake registers of both
-domains are reset while either domain is in reset. A grid read pending when
-the core enters reset is answered with ERROR by the fabric side, which sees
-the core's reset through its reset synchronizer.
+domains are reset while either domain is in reset. Each domain also samples
+the other's reset as data, in the core's disarm request and in the slave's
+ERROR response, and there it passes a two-stage ``evm_sync`` of the sampling
+clock after the reset synchronizer, because its assertion is asynchronous. A
+grid read pending when the core enters reset is answered with ERROR once the
+slave's synchronized view shows the reset, and a fetch sends its request only
+while that view shows the core out of reset.
 
 9 Unit interfaces
 =================
@@ -392,8 +418,8 @@ Signal                      Width  Meaning
 the divider, sum reads and writes from the error unit, gain prefetch reads
 from the equalizer, and host reads. The datapath never presents two accesses
 to one macro in one cycle, and host reads wait for a free cycle of the
-addressed macro. A host read therefore waits at most the length of one
-read-modify-write.
+addressed macro. A host read therefore waits at most one read-modify-write,
+or until a running clear ends.
 
 9.3 Crossing to core
 --------------------
@@ -406,7 +432,8 @@ request pulse with ``grid_read_select[2:0]`` ({grid, layer}) and
 ``grid_read_rb[7:0]``, and takes back ``grid_read_done`` with
 ``grid_read_data[63:0]``, the event pulses of the EVENTS register and the
 levels of the STATUS register. ``host_reset`` is high while the fabric domain
-is in reset, as seen in the core.
+is in reset, as seen in the core through its reset synchronizer and a
+two-stage ``evm_sync``.
 
 10 Floorplan and clocking
 =========================

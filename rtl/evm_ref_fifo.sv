@@ -33,7 +33,9 @@ module evm_ref_fifo (
   // ---------------------------------------------------------------- stream position
 
   // Follows the reference stream in every state, beats dropped or kept, so
-  // that arming can tell a symbol whose first beat it missed.
+  // that arming can tell a symbol whose first beat it missed. After a reset
+  // the stream may be inside a symbol, so the flag starts set and clears at
+  // the first last beat.
   logic in_symbol_q;
   logic accept;
   logic ready_q;
@@ -42,7 +44,7 @@ module evm_ref_fifo (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      in_symbol_q <= 1'b0;
+      in_symbol_q <= 1'b1;
     end else if (accept) begin
       in_symbol_q <= (in_symbol_q || ref_tuser[0]) && !ref_tlast;
     end
