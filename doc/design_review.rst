@@ -535,10 +535,11 @@ the covering test or run.
        ALIGN_ERROR. R19's fix did not cover a reference that leads by more
        than the rest of the faulty symbol.
      - Serious
-     - An error pops the failing subcarrier's reference beat and the buffer
-       then pops only the beats ahead of the next reference first beat,
-       keeping later symbols. The next observation first beat is paired by
-       the rule of R56.
+     - After an error the buffer pops the faulty symbol's remaining
+       reference beats, found by count (including its first beat when
+       subcarrier 0 has not paired), and keeps later symbols. The next
+       observation first beat pairs with the next reference first beat,
+       whenever either arrives.
      - ``test=small``
    * - R58
      - ``hresetn`` falling within the setup and hold window of a ``clk``

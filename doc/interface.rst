@@ -99,10 +99,7 @@ repeated. A beat waits in the input in the following cases:
   reference buffer;
 * it is the first beat of a symbol that follows a DMRS symbol, and a gain of
   that DMRS symbol is not yet written, at most 186 cycles after that symbol's
-  last beat;
-* it is a first beat after an alignment error while the reference buffer
-  still discards the beats ahead of the next reference first beat, for at
-  most 8 cycles (section 7.2).
+  last beat.
 
 A symbol starts when its first beat enters the input register.
 ``obs_tready`` is also low while the core is in reset, which lasts until the
@@ -427,13 +424,16 @@ that comes before it is processed but adds nothing.
 Each observation subcarrier is paired with the reference beat at the head of
 the buffer. The pair must agree on the first-beat flag, the last-beat flag,
 and, on a first beat, the DMRS flag. On a mismatch or a framing error the
-block sets ALIGN_ERROR and discards the subcarriers in flight and the
-reference beat of the failing subcarrier. The buffer then discards its beats
-ahead of the next reference first beat, one a cycle, and keeps that first
-beat and the beats behind it. The next observation first beat is handled by
-the table of section 7.1, with a reference first beat that is already in the
-buffer counted from the error. Sums are then added again only from the next
-DMRS symbol. The pairing therefore never slips by a whole symbol.
+block sets ALIGN_ERROR and discards the subcarriers in flight. The faulty
+observation symbol's reference symbol is the one whose first beat was paired
+with its subcarrier 0, or, when the error comes before that pair is checked
+or in it, the next reference first beat at or behind the buffer head. The
+reference side discards beats up to the end of that symbol, keeping the
+beats of later symbols that are already in the buffer, and the observation
+side discards beats up to the next observation first beat. These are then
+paired, whichever arrives first, and the observation symbol is processed at
+once. Sums are added again only from the next DMRS symbol. The pairing
+therefore never slips by a whole symbol.
 
 7.3 Disarming
 -------------

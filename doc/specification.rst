@@ -310,21 +310,30 @@ alignment or framing error in RUN flushes the pipeline and returns to
 ARM_REFERENCE.
 
 The reference buffer follows the reference stream's framing in every state
-with one flag, set by a first beat and cleared by a last beat. After ARM and
-after an error it seeks: it pops entries ahead of the next first beat, one a
-cycle, and into an empty buffer it keeps only a first beat. ARM_REFERENCE
-moves to ARM_OBSERVE when a first beat reaches the head. In either state an
-observation first beat enters the input register and starts RUN as the
-interface document, section 7.1, gives: with the stored first beat while fewer
-than 168 observation beats were discarded in ARM_OBSERVE, and otherwise with
-the next reference first beat, the buffer then being emptied and seeking
+with one flag, set by a first beat and cleared by a last beat, and set by a
+core reset. After ARM and after an error it seeks: it pops entries ahead of
+the next first beat, one a cycle, and into an empty buffer it keeps only a
+first beat. ARM_REFERENCE moves to ARM_OBSERVE when a first beat reaches the
+head. In either state an observation first beat enters the input register and
+starts RUN, and its subcarrier 0 waits until the seek has left a first beat
+at the head.
+
+After ARM the pairing follows the interface document, section 7.1. In
+ARM_OBSERVE the stored first beat is taken while fewer than 168 observation
+beats were discarded there, and otherwise the buffer is emptied and seeks
 again. In ARM_REFERENCE a first beat is discarded while the stream flag shows
-a reference symbol whose first beat was discarded, and waits while the buffer
-still pops entries. The bound of 168 lies between the largest lead that the
-buffer and the port slice allow (10 subcarriers, 160 observation beats) and
-the smallest count behind a first beat of the symbol before (192 beats of a
-one-RB symbol less the 15 by which the reference may follow and the first beat
-itself, 176). A framing error also pops the reference beat of its subcarrier.
+a reference symbol whose first beat was discarded. The bound of 168 lies
+between the largest lead that the buffer and the port slice allow (10
+subcarriers, 160 observation beats) and the smallest count behind a first
+beat of the symbol before (192 beats of a one-RB symbol less the 15 by which
+the reference may follow and the first beat itself, 176).
+
+After an error the pairing follows section 7.2 of the interface document and
+uses no count, because a reference source that was held by a full buffer can
+bring the next symbol's first beat in early. A failed pair pops nothing. A
+flag set when subcarrier 0 of the observation symbol pairs without error
+tells whether the faulty symbol's reference first beat is already gone; if
+it is not, the seek also pops the next first beat that reaches the head.
 
 7.2 Weight sets
 ---------------

@@ -36,7 +36,6 @@ module evm_ctrl (
   input  logic        handoff_symbol_last,
 
   input  logic        reference_in_symbol,
-  input  logic        reference_purging,
   input  logic        reference_valid,
   input  logic        reference_first,
   input  logic        reference_dmrs,
@@ -63,6 +62,7 @@ module evm_ctrl (
   output logic        gains_valid,
   output logic        reference_store,
   output logic        reference_seek,
+  output logic        reference_skip,
   output logic        reference_flush,
   output logic        reference_pop,
   output logic        read_armed,
@@ -112,10 +112,9 @@ module evm_ctrl (
   assign realign  = beat_valid && (beat_error || (beat_last_antenna && mismatch));
   assign paired   = beat_valid && beat_last_antenna && !beat_error;
 
-  // A framing error also drops the reference beat of its subcarrier, so that
-  // the restart looks for a first beat behind it.
+  // A failed pair leaves its reference beat to the restart's seek.
   assign kill          = realign;
-  assign reference_pop = paired || (beat_valid && beat_error && reference_valid);
+  assign reference_pop = paired && !mismatch;
 
   // ---------------------------------------------------------------- commands
 
@@ -181,46 +180,62 @@ module evm_ctrl (
 
   // ---------------------------------------------------------------- choosing the reference symbol
 
-  // An observation first beat pairs with a stored reference first beat unless
-  // STALE_BEATS observation beats or more were discarded since it reached the
-  // head, and otherwise with the next reference first beat. The reference
-  // leads by at most 160 beats, and a stored first beat of the previous
-  // symbol has at least 176 discarded beats behind it. A reference symbol
-  // whose first beat was missed takes its observation symbol with it.
+  // After ARM, an observation first beat pairs with a stored reference first
+  // beat unless STALE_BEATS observation beats or more were discarded since
+  // it reached the head, and otherwise with the next reference first beat.
+  // The reference leads by at most 160 beats, and a stored first beat of the
+  // previous symbol has at least 176 discarded beats behind it. A reference
+  // symbol whose first beat was missed takes its observation symbol with it.
   localparam logic [7:0] STALE_BEATS = 8'd168;
 
-  logic       waiting;
+  // After an error the faulty symbol's reference is known by count: the one
+  // whose first beat was paired with its subcarrier 0, or else the next
+  // first beat, which the seek then skips. The next observation symbol pairs
+  // with the first beat after it, whenever either arrives.
   logic       candidate;
   logic       stale;
   logic       restart;
+  logic       recovering_q;
+  logic       claimed_q;
   logic [7:0] discard_count_q;
   logic       reference_seek_q;
+  logic       reference_skip_q;
   logic       reference_flush_q;
 
-  assign waiting   = state_q == ARM_REFERENCE || state_q == ARM_OBSERVE;
   assign candidate = reference_valid && reference_first;
   assign stale     = discard_count_q >= STALE_BEATS;
   assign observe   = state_q == ARM_OBSERVE
-                  || (state_q == ARM_REFERENCE && (candidate || reference_purging || !reference_in_symbol));
-  assign restart   = state_q == ARM_OBSERVE && enter && stale;
+                  || (state_q == ARM_REFERENCE && (recovering_q || candidate || !reference_in_symbol));
+  assign restart   = state_q == ARM_OBSERVE && enter && stale && !recovering_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      recovering_q      <= 1'b0;
+      claimed_q         <= 1'b0;
       discard_count_q   <= '0;
       reference_seek_q  <= 1'b0;
+      reference_skip_q  <= 1'b0;
       reference_flush_q <= 1'b0;
     end else begin
+      recovering_q <= realign || (recovering_q && !arm_go);
+      if (enter && position_start) begin
+        claimed_q <= 1'b0;
+      end else if (paired && !mismatch && subcarrier_first) begin
+        claimed_q <= 1'b1;
+      end
       if (state_q != ARM_OBSERVE) begin
         discard_count_q <= '0;
       end else if (discarded && !(&discard_count_q)) begin
         discard_count_q <= discard_count_q + 8'd1;
       end
       reference_seek_q  <= arm_go || realign || restart;
+      reference_skip_q  <= realign && !claimed_q;
       reference_flush_q <= restart;
     end
   end
 
   assign reference_seek  = reference_seek_q;
+  assign reference_skip  = reference_skip_q;
   assign reference_flush = reference_flush_q;
 
   // ---------------------------------------------------------------- states
@@ -319,7 +334,6 @@ module evm_ctrl (
   assign gains_valid = gains_valid_q;
 
   assign hold = realign
-             || (waiting && reference_purging)
              || (position_start && (dmrs_wait_q || disarm_request_q))
              || (position_last_antenna && !reference_valid);
 

@@ -16,11 +16,11 @@ module evm_ref_fifo (
 
   input  logic        store,
   input  logic        seek,
+  input  logic        skip,
   input  logic        flush,
   input  logic        pop,
 
   output logic        in_symbol,
-  output logic        purging,
   output logic        head_valid,
   output logic        head_first,
   output logic        head_dmrs,
@@ -56,15 +56,18 @@ module evm_ref_fifo (
 
   // Outside store every beat is taken and dropped, and the buffer stays
   // empty. While seeking, entries ahead of the next first beat are popped one
-  // a cycle, and into an empty buffer only a first beat is kept.
+  // a cycle, and into an empty buffer only a first beat is kept. A skip pops
+  // one first beat as well.
   logic [2:0]  write_pointer_q;
   logic [2:0]  read_pointer_q;
   logic [3:0]  count_q;
   logic        seek_q;
+  logic        skip_q;
   logic [2:0]  write_pointer_next;
   logic [2:0]  read_pointer_next;
   logic [3:0]  count_next;
   logic        seeking;
+  logic        skipping;
   logic        stored;
   logic        found;
   logic        seek_pop;
@@ -73,9 +76,10 @@ module evm_ref_fifo (
   logic [2:0]  head_flags_q;
 
   assign seeking  = seek_q || seek;
+  assign skipping = skip_q || (seek && skip);
   assign stored   = count_q != 4'd0 && !flush;
-  assign found    = stored && head_flags_q[0];
-  assign seek_pop = seeking && stored && !head_flags_q[0];
+  assign found    = stored && head_flags_q[0] && !skipping;
+  assign seek_pop = seeking && stored && (!head_flags_q[0] || skipping);
   assign push     = accept && store && (!seeking || stored || ref_tuser[0]);
   assign remove   = pop || seek_pop;
 
@@ -98,12 +102,14 @@ module evm_ref_fifo (
       read_pointer_q  <= '0;
       count_q         <= '0;
       seek_q          <= 1'b0;
+      skip_q          <= 1'b0;
     end else begin
       ready_q         <= count_next != 4'(DEPTH);
       write_pointer_q <= write_pointer_next;
       read_pointer_q  <= read_pointer_next;
       count_q         <= count_next;
-      seek_q          <= store && seeking && !found && !(push && !stored);
+      seek_q          <= store && seeking && !found;
+      skip_q          <= store && skipping && !(stored && head_flags_q[0]);
     end
   end
 
@@ -156,8 +162,7 @@ module evm_ref_fifo (
   end
 
   assign head_entry = entries[read_pointer_q];
-  assign head_valid = count_q != 4'd0 && !(seeking && !head_flags_q[0]);
-  assign purging    = seek_pop;
+  assign head_valid = count_q != 4'd0 && !(seeking && (!head_flags_q[0] || skipping));
   assign head_first = head_flags_q[0];
   assign head_dmrs  = head_flags_q[1];
   assign head_last  = head_flags_q[2];

@@ -372,10 +372,10 @@ module mottramite_evm (
   // Reference buffer
   logic         reference_store;
   logic         reference_seek;
+  logic         reference_skip;
   logic         reference_flush;
   logic         reference_pop;
   logic         reference_in_symbol;
-  logic         reference_purging;
   logic         reference_valid;
   logic         reference_first;
   logic         reference_dmrs;
@@ -616,10 +616,10 @@ module mottramite_evm (
     .ref_tuser  (ref_flags),
     .store      (reference_store),
     .seek       (reference_seek),
+    .skip       (reference_skip),
     .flush      (reference_flush),
     .pop        (reference_pop),
     .in_symbol  (reference_in_symbol),
-    .purging    (reference_purging),
     .head_valid (reference_valid),
     .head_first (reference_first),
     .head_dmrs  (reference_dmrs),
@@ -657,7 +657,6 @@ module mottramite_evm (
     .handoff_dmrs            (handoff_dmrs),
     .handoff_symbol_last     (handoff_symbol_last),
     .reference_in_symbol     (reference_in_symbol),
-    .reference_purging       (reference_purging),
     .reference_valid         (reference_valid),
     .reference_first         (reference_first),
     .reference_dmrs          (reference_dmrs),
@@ -681,6 +680,7 @@ module mottramite_evm (
     .gains_valid             (gains_valid),
     .reference_store         (reference_store),
     .reference_seek          (reference_seek),
+    .reference_skip          (reference_skip),
     .reference_flush         (reference_flush),
     .reference_pop           (reference_pop),
     .read_armed              (read_armed),

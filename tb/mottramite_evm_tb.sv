@@ -157,6 +157,10 @@ module mottramite_evm_tb;
   initial cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
 
+  realtime clk_rise_ns;
+  initial clk_rise_ns = 0.0;
+  always @(posedge clk) clk_rise_ns = $realtime;
+
   // ---------------------------------------------------------------- resets
 
   logic core_reset_level;
@@ -224,6 +228,7 @@ module mottramite_evm_tb;
     bit         last;
     int         gap;
     longint     pace;
+    longint     due;
     int         symbol;
     bit         first;
   } beat_t;
@@ -238,6 +243,7 @@ module mottramite_evm_tb;
   bit     ref_ready_seen;
   bit     wgt_ready_seen;
   longint obs_accepted;
+  longint obs_taken;
   longint ref_accepted;
   longint wgt_accepted;
   longint obs_enqueued;
@@ -267,12 +273,19 @@ module mottramite_evm_tb;
     ref_flushes = 0;
     wgt_flushes = 0;
     obs_accepted = 0;
+    obs_taken = 0;
     ref_accepted = 0;
     wgt_accepted = 0;
     obs_enqueued = 0;
     obs_stall_cycles = 0;
     ref_full_cycles = 0;
     wgt_repeat = 0;
+  end
+
+  // Reference pacing counts observation beats at the edge that takes them, so that it does not
+  // depend on the order in which the drivers run at the falling edge.
+  always @(posedge clk) begin
+    if (obs_tvalid && obs_ready_seen) obs_taken <= obs_taken + 1;
   end
 
   // Observation driver: a beat counts as transferred when valid and ready were both high at the last rising edge.
@@ -297,7 +310,7 @@ module mottramite_evm_tb;
       end else if (obs_tvalid) begin
         obs_stall_cycles++;
       end
-      if (!obs_tvalid && obs_queue.size() > 0) begin
+      if (!obs_tvalid && obs_queue.size() > 0 && cycle >= obs_queue[0].due) begin
         if (obs_queue[0].gap > 0) obs_queue[0].gap--;
         else begin
           obs_current = obs_queue.pop_front();
@@ -336,7 +349,7 @@ module mottramite_evm_tb;
       end else if (ref_tvalid) begin
         ref_full_cycles++;
       end
-      if (!ref_tvalid && ref_queue.size() > 0 && obs_accepted >= ref_queue[0].pace) begin
+      if (!ref_tvalid && ref_queue.size() > 0 && obs_taken >= ref_queue[0].pace && cycle >= ref_queue[0].due) begin
         if (ref_queue[0].gap > 0) ref_queue[0].gap--;
         else begin
           ref_current = ref_queue.pop_front();
@@ -374,7 +387,7 @@ module mottramite_evm_tb;
       if (wgt_queue.size() == 0 && wgt_repeat) begin
         for (int beat = 0; beat < WEIGHT_BEATS; beat++)
           wgt_queue.push_back('{data: weight_sets[wgt_repeat_set][beat], user: 2'b00, last: beat == WEIGHT_BEATS - 1,
-                                gap: 0, pace: 0, symbol: -1, first: 0});
+                                gap: 0, pace: 0, due: 0, symbol: -1, first: 0});
       end
       if (!wgt_tvalid && wgt_queue.size() > 0) begin
         if (wgt_queue[0].gap > 0) wgt_queue[0].gap--;
@@ -407,7 +420,12 @@ module mottramite_evm_tb;
     bit end_early;
     bit short_symbol;
     int stray_first;
+    int stray_last;
     bit flip_dmrs;
+    int ref_lag;
+    int obs_hold_beat;
+    int obs_hold_cycles;
+    longint due_start;
   } send_options_t;
 
   int symbol_serial;
@@ -425,11 +443,14 @@ module mottramite_evm_tb;
     int        other_waits;
   } ahb_transfer_t;
 
+  // address_ns and end_ns hold the rising hclk edges that took the address phase and ended the transfer
   typedef struct {
     bit [31:0] rdata;
     bit        error;
     int        waits;
     bit        done;
+    real       address_ns;
+    real       end_ns;
   } ahb_response_t;
 
   ahb_transfer_t ahb_list[$];
@@ -491,7 +512,7 @@ module mottramite_evm_tb;
 
     ahb_aborted = 0;
     ahb_results.delete();
-    empty = '{rdata: 0, error: 0, waits: 0, done: 0};
+    empty = '{rdata: 0, error: 0, waits: 0, done: 0, address_ns: 0.0, end_ns: 0.0};
     foreach (ahb_list[index]) ahb_results.push_back(empty);
     next = 0;
     address_slot = -1;
@@ -552,7 +573,8 @@ module mottramite_evm_tb;
 
       if (ready) begin
         if (data_slot >= 0) begin
-          ahb_results[data_slot] = '{rdata: read_data, error: response, waits: waits, done: 1};
+          ahb_results[data_slot] = '{rdata: read_data, error: response, waits: waits, done: 1,
+                                     address_ns: ahb_results[data_slot].address_ns, end_ns: $realtime - 1.0};
           if (ahb_list[data_slot].sel && ahb_list[data_slot].trans inside {HTRANS_IDLE, HTRANS_BUSY}) begin
             if (waits != 0 || response) bench.fail("IDLE or BUSY transfer did not get a zero-wait OKAY");
           end
@@ -561,6 +583,7 @@ module mottramite_evm_tb;
         waits = 0;
         if (address_slot >= 0) begin
           data_slot = address_slot;
+          ahb_results[data_slot].address_ns = $realtime - 1.0;
           address_slot = -1;
           if (ahb_list[data_slot].sel) ahb_owner = 1;
           else if (ahb_list[data_slot].trans inside {HTRANS_NONSEQ, HTRANS_SEQ}) ahb_owner = 2;
@@ -793,7 +816,12 @@ module mottramite_evm_tb;
       options.end_early = 0;
       options.short_symbol = 0;
       options.stray_first = -1;
+      options.stray_last = -1;
       options.flip_dmrs = 0;
+      options.ref_lag = 0;
+      options.obs_hold_beat = -1;
+      options.obs_hold_cycles = 0;
+      options.due_start = -1;
       return options;
     endfunction
 
@@ -804,6 +832,10 @@ module mottramite_evm_tb;
 
     // Queues one symbol on both streams and returns its number. The DMRS flag and the first-beat flag
     // are random on beats that are not first beats, because they must be read on the first beat only.
+    // Reference beat k waits for observation beat 16k - 16 ref_lead + ref_lag to be taken. With
+    // due_start, both streams follow a schedule in cycles instead: observation beat i is offered from
+    // cycle due_start + i and reference beat k from 16k - 16 ref_lead cycles later than due_start, each
+    // as soon as the ready allows once it is due.
     function int send_symbol(evm_symbol sym, send_options_t options);
       int id;
       int subcarriers;
@@ -827,6 +859,12 @@ module mottramite_evm_tb;
         beat.gap = random_gap(options.ref_gap_percent, options.gap_max);
         if (subcarrier == options.ref_hold_subcarrier) beat.gap = options.ref_hold_cycles;
         beat.pace = options.ref_lead < 0 ? 0 : base + ANTENNAS * (subcarrier - options.ref_lead);
+        if (options.ref_lag > 0) beat.pace = base + ANTENNAS * subcarrier + options.ref_lag;
+        beat.due = 0;
+        if (options.due_start >= 0) begin
+          beat.pace = 0;
+          beat.due = options.due_start + ANTENNAS * (subcarrier - (options.ref_lead < 0 ? 0 : options.ref_lead));
+        end
         beat.symbol = id;
           ref_queue.push_back(beat);
       end
@@ -835,10 +873,12 @@ module mottramite_evm_tb;
         beat.data = {96'h0, sym.observations[index]};
         beat.first = index == 0;
         beat.user = {beat.first ? sym.dmrs ^ options.flip_dmrs : 1'($urandom), beat.first || index == options.stray_first};
-        beat.last = index == obs_count - 1;
+        beat.last = index == obs_count - 1 || index == options.stray_last;
         beat.gap = random_gap(options.obs_gap_percent, options.gap_max);
         if (beat.first) beat.gap += options.obs_delay;
+        if (index == options.obs_hold_beat) beat.gap += options.obs_hold_cycles;
         beat.pace = 0;
+        beat.due = options.due_start >= 0 ? options.due_start + index : 0;
         beat.symbol = id;
           obs_queue.push_back(beat);
         obs_enqueued++;
@@ -855,6 +895,7 @@ module mottramite_evm_tb;
         beat.last = index == last_beat;
         beat.gap = random_gap(gap_percent, 6);
         beat.pace = 0;
+        beat.due = 0;
         beat.symbol = -1;
         beat.first = 0;
           wgt_queue.push_back(beat);
@@ -1757,6 +1798,61 @@ module mottramite_evm_tb;
 
     // ---------------------------------------------------------------- test: arming
 
+    // The first symbol processed is the first one whose two first beats both come after ARM has taken
+    // effect. ARM lands somewhere between arm_from and arm_to, so every start that this window allows
+    // is tried with every allowed last symbol, and the grids must match one of them exactly.
+    task expect_arming(evm_symbol list[$], int ids[$], evm_reference base, longint arm_from, longint arm_to,
+                       int lasts[$], int resource_blocks, string what);
+      int firsts[$];
+      longint start;
+      evm_reference candidate;
+      evm_reference best;
+      int best_count;
+      int count;
+      bit matched;
+      bit [31:0] value;
+
+      firsts.delete();
+      foreach (ids[index]) begin
+        if (!ref_first_cycle.exists(ids[index]) || !obs_first_cycle.exists(ids[index])) continue;
+        start = ref_first_cycle[ids[index]] < obs_first_cycle[ids[index]] ? ref_first_cycle[ids[index]] : obs_first_cycle[ids[index]];
+        if (start >= arm_from && start <= arm_to) firsts.push_back(index);
+        if (start > arm_to) begin
+          firsts.push_back(index);
+          break;
+        end
+      end
+
+      read_grids(resource_blocks);
+      matched = 0;
+      best_count = 1 << 30;
+      foreach (firsts[first_index])
+        foreach (lasts[last_index]) begin
+          candidate = base.copy();
+          candidate.arm(1, 1, 1);
+          for (int index = firsts[first_index]; index <= lasts[last_index]; index++) candidate.symbol(list[index]);
+          candidate.disarm();
+          count = grid_mismatches(candidate, resource_blocks);
+          if (count < best_count) begin
+            best_count = count;
+            best = candidate;
+          end
+          if (count == 0 && !matched) begin
+            matched = 1;
+            model = candidate;
+            $display("%s: first symbol %0d, last symbol %0d", what, firsts[first_index], lasts[last_index]);
+          end
+        end
+      if (!matched) begin
+        fail($sformatf("%s: grids match no allowed start and end symbol", what));
+        report_mismatches(best, resource_blocks, what);
+        model = best;
+      end
+      reg_read(ADDR_EVENTS, value);
+      check(!value[EVENT_ALIGN_ERROR], $sformatf("%s: alignment error", what));
+      clear_events();
+    endtask
+
     // Symbols stream continuously with the reference four subcarriers ahead. ARM and DISARM land at
     // times that the bench only knows to within the command crossing, so every start and end symbol
     // that the landing window allows is tried, and the grids must match one of them exactly.
@@ -1766,19 +1862,16 @@ module mottramite_evm_tb;
       int ids[$];
       longint starts[$];
       evm_reference base;
-      evm_reference candidate;
-      evm_reference best;
-      int firsts[$];
       int lasts[$];
       int resource_blocks;
       int target;
       int last_target;
-      int best_count;
-      int count;
-      bit matched;
+      int lags[8];
+      int points[8];
+      int lag;
+      string what;
       longint arm_from;
       longint arm_to;
-      bit [31:0] value;
       send_options_t options;
       bit dmrs_pattern[12];
 
@@ -1824,47 +1917,10 @@ module mottramite_evm_tb;
         wait_event(EVENT_DISARMED, "arming disarm");
         wait_streams_drained();
 
-        firsts.delete();
-        for (int index = 0; index < 12; index++) begin
-          if (!ref_first_cycle.exists(ids[index])) continue;
-          if (ref_first_cycle[ids[index]] >= arm_from && ref_first_cycle[ids[index]] <= arm_to) firsts.push_back(index);
-          if (ref_first_cycle[ids[index]] > arm_to) begin
-            firsts.push_back(index);
-            break;
-          end
-        end
         lasts.delete();
         lasts.push_back(last_target);
         if (iteration >= 2 && last_target < 11) lasts.push_back(last_target + 1);
-
-        read_grids(resource_blocks);
-        matched = 0;
-        best_count = 1 << 30;
-        foreach (firsts[first_index])
-          foreach (lasts[last_index]) begin
-            candidate = base.copy();
-            candidate.arm(1, 1, 1);
-            for (int index = firsts[first_index]; index <= lasts[last_index]; index++) candidate.symbol(list[index]);
-            candidate.disarm();
-            count = grid_mismatches(candidate, resource_blocks);
-            if (count < best_count) begin
-              best_count = count;
-              best = candidate;
-            end
-            if (count == 0 && !matched) begin
-              matched = 1;
-              model = candidate;
-              $display("arming %0d: first symbol %0d, last symbol %0d", iteration, firsts[first_index], lasts[last_index]);
-            end
-          end
-        if (!matched) begin
-          fail($sformatf("arming %0d: grids match no allowed start and end symbol", iteration));
-          report_mismatches(best, resource_blocks, $sformatf("arming %0d", iteration));
-          model = best;
-        end
-        reg_read(ADDR_EVENTS, value);
-        check(!value[EVENT_ALIGN_ERROR], $sformatf("arming %0d: alignment error", iteration));
-        clear_events();
+        expect_arming(list, ids, base, arm_from, arm_to, lasts, resource_blocks, $sformatf("arming %0d", iteration));
       end
 
       // disarm close to the last beat when no symbol follows
@@ -1910,6 +1966,82 @@ module mottramite_evm_tb;
       disarm("after disarm while waiting");
       check_events(DATAPATH_EVENTS, "after disarm while waiting");
       check_grids(2, "after disarm while waiting");
+
+      // armed before the first beats, reference first beat one cycle after the observation's
+      list.delete();
+      list.push_back(stimulus.channel_symbol(1, 1));
+      list.push_back(stimulus.channel_symbol(1, 1));
+      list.push_back(stimulus.channel_symbol(1, 0));
+      arm(1, 1, 1);
+      options = plain_options();
+      options.obs_delay = 40;
+      options.ref_lag = 1;
+      ids.delete();
+      foreach (list[index]) begin
+        ids.push_back(send_symbol(list[index], options));
+        options.obs_delay = 0;
+        model.symbol(list[index]);
+      end
+      wait_streams_drained(20000);
+      foreach (ids[index])
+        check(ref_first_cycle[ids[index]] == obs_first_cycle[ids[index]] + 1,
+              $sformatf("reference one beat behind: symbol %0d has its reference first beat %0d cycles after the observation's",
+                        index, ref_first_cycle[ids[index]] - obs_first_cycle[ids[index]]));
+      disarm("reference one beat behind");
+      check_events(DATAPATH_EVENTS, "reference one beat behind");
+      check_grids(1, "reference one beat behind");
+
+      // Continuous 1 RB symbols with the reference from 15 observation beats behind to 10 subcarriers
+      // ahead. ARM comes before a symbol (0), between its two first beats (1), in its middle (2) or
+      // near its end (3). At point 1 a lagging reference comes 200 cycles after the observation's first
+      // beat, because the observation holds there, so that ARM lands between the two first beats.
+      lags = '{15, 15, 8, 4, 1, -160, -160, -64};
+      points = '{1, 0, 2, 1, 3, 0, 1, 3};
+      dmrs_pattern = '{0, 1, 1, 0, 1, 0, 0, 1, 0, 0, 0, 0};
+      for (int iteration = 0; iteration < 8; iteration++) begin
+        lag = lags[iteration];
+        clear_grids("offset clear");
+        target = 2;
+        last_target = 6;
+        list.delete();
+        ids.delete();
+        starts.delete();
+        options = plain_options();
+        if (lag > 0) options.ref_lag = lag;
+        else options.ref_lead = -lag / ANTENNAS;
+        for (int index = 0; index < 8; index++) begin
+          list.push_back(stimulus.channel_symbol(1, dmrs_pattern[index]));
+          starts.push_back(obs_enqueued);
+          options.obs_hold_beat = points[iteration] == 1 && lag > 0 && index == target ? 1 : -1;
+          options.obs_hold_cycles = 200;
+          ids.push_back(send_symbol(list[index], options));
+        end
+        base = model.copy();
+
+        case (points[iteration])
+          0: wait_obs_count(starts[target] - (lag < 0 ? -lag : 0) - 30 - longint'($urandom_range(30)));
+          1: begin
+            if (lag > 0) while (!obs_first_cycle.exists(ids[target])) @(negedge clk);
+            else while (!ref_first_cycle.exists(ids[target])) @(negedge clk);
+            wait_clk(10);
+          end
+          2: wait_obs_count(starts[target] + list[target].subcarriers() * ANTENNAS / 2);
+          default: wait_obs_count(starts[target] + list[target].subcarriers() * ANTENNAS - 4 - longint'($urandom_range(20)));
+        endcase
+        arm_from = cycle;
+        command(CTRL_ARM);
+        arm_to = cycle + 40;
+
+        wait_obs_count(starts[last_target] + list[last_target].subcarriers() * ANTENNAS / 2);
+        command(CTRL_DISARM);
+        wait_event(EVENT_DISARMED, "offset disarm");
+        wait_streams_drained(20000);
+        lasts.delete();
+        lasts.push_back(last_target);
+        if (lag < 0) what = $sformatf("reference lead %0d, ARM at point %0d", -lag, points[iteration]);
+        else what = $sformatf("reference lag %0d, ARM at point %0d", lag, points[iteration]);
+        expect_arming(list, ids, base, arm_from, arm_to, lasts, 1, what);
+      end
     endtask
 
     // ---------------------------------------------------------------- test: gaps
@@ -2041,6 +2173,8 @@ module mottramite_evm_tb;
       int rb;
       int reads;
       longint start;
+      int ids[$];
+      string what;
 
       start_block();
       prepare_session(1, "small session");
@@ -2104,6 +2238,77 @@ module mottramite_evm_tb;
         check_events(DATAPATH_EVENTS, $sformatf("alignment fault %0d", fault));
         check_grids(2, $sformatf("recovery after alignment fault %0d", fault));
       end
+
+      // Restart after a fault in S3 of seven 1 RB symbols: S4 pairs with its own reference whether
+      // the reference is ahead or behind, and sums resume at S4. The schedules make the reference
+      // run ahead while S2 waits for the gains of S1.
+      //   0: nominal lead on a schedule, obs_tlast also on antenna 7 of the last subcarrier
+      //   1: reference 15 beats behind, DMRS flag of the observation wrong
+      //   2: reference 10 subcarriers ahead on a schedule, first-beat flag on antenna 5 of subcarrier 1
+      //   3: reference 1 beat behind, obs_tlast also on antenna 7 of the last subcarrier
+      //   4: nominal lead on a schedule, first-beat flag on antenna 7 of subcarrier 0
+      disarm("before the restarts");
+      for (int variant = 0; variant < 5; variant++) begin
+        what = $sformatf("restart %0d", variant);
+        clear_grids(what);
+        clear_events();
+        arm(1, 1, 1);
+        list.delete();
+        ids.delete();
+        list.push_back(stimulus.channel_symbol(1, 1));
+        list.push_back(stimulus.channel_symbol(1, 0));
+        list.push_back(stimulus.channel_symbol(1, 0));
+        list.push_back(stimulus.channel_symbol(1, 1));
+        list.push_back(stimulus.channel_symbol(1, 0));
+        list.push_back(stimulus.channel_symbol(1, 1));
+        list.push_back(stimulus.channel_symbol(1, 0));
+        options = plain_options();
+        case (variant)
+          0: begin
+            options.ref_lead = 4;
+            options.due_start = cycle + 100;
+          end
+          1: options.ref_lag = 15;
+          2: begin
+            options.ref_lead = 10;
+            options.due_start = cycle + 200;
+          end
+          3: options.ref_lag = 1;
+          default: begin
+            options.ref_lead = 4;
+            options.due_start = cycle + 100;
+          end
+        endcase
+        if (options.due_start < 0) options.obs_delay = 40;
+        foreach (list[index]) begin
+          options.stray_last = index == 2 && (variant == 0 || variant == 3) ? 11 * ANTENNAS + 7 : -1;
+          options.flip_dmrs = index == 2 && variant == 1;
+          options.stray_first = index == 2 && variant == 2 ? ANTENNAS + 5 : index == 2 && variant == 4 ? 7 : -1;
+          ids.push_back(send_symbol(list[index], options));
+          if (options.due_start >= 0) options.due_start += list[index].subcarriers() * ANTENNAS;
+          options.obs_delay = 0;
+        end
+        model.symbol(list[0]);
+        model.symbol(list[1]);
+        model.align_error();
+        for (int index = 3; index < 7; index++) model.symbol(list[index]);
+
+        // exactly one alignment error, and the disarm needs no further symbol
+        wait_event(EVENT_ALIGN_ERROR, what);
+        model.events[EVENT_ALIGN_ERROR] = 0;
+        wait_streams_drained(20000);
+        command(CTRL_DISARM);
+        wait_event(EVENT_DISARMED, what, 2000);
+        model.disarm();
+        model.events[EVENT_DISARMED] = 0;
+        if (variant % 2 == 0)
+          check(ref_first_cycle[ids[3]] < obs_last_cycle[ids[2]] - ANTENNAS, $sformatf("%s: reference of S4 not ahead at the fault", what));
+        else
+          check(ref_first_cycle[ids[3]] > obs_first_cycle[ids[3]], $sformatf("%s: reference of S4 not behind its observation", what));
+        check_events(DATAPATH_EVENTS, what);
+        check_grids(1, what);
+      end
+      arm(1, 1, 1);
 
       // alignment and load errors a few cycles apart are both reported
       for (int offset = -6; offset <= 6; offset++) begin
@@ -2438,6 +2643,364 @@ module mottramite_evm_tb;
       end
     endtask
 
+    // ---------------------------------------------------------------- resets at every phase
+
+    // A reset pin that would change within 5 ps of a rising edge of its own clock is moved 10 ps later,
+    // because the bench's own ready and bus checks cannot tell on which side of the edge it came.
+    task clear_own_edge(bit core);
+      realtime offset;
+      if (core) begin
+        offset = $realtime - clk_rise_ns;
+        if (offset < 0.005 || clk_period_ns - offset < 0.005) #0.01;
+      end else begin
+        offset = $realtime - $floor($realtime);
+        if (offset < 0.005 || offset > 0.995) #0.01;
+      end
+    endtask
+
+    // rst_n low from phase_ns after a rising hclk edge. Returns where the core reset ends.
+    task core_reset_at(input real phase_ns, output realtime fall_ns, output realtime rise_ns, input real length_ns = 20.0);
+      @(posedge hclk);
+      #(phase_ns);
+      clear_own_edge(1);
+      set_resets(0, hresetn);
+      fall_ns = $realtime;
+      #(length_ns);
+      clear_own_edge(1);
+      set_resets(1, hresetn);
+      rise_ns = $realtime;
+      @(posedge clk);
+      @(posedge clk);
+      #0.05;
+    endtask
+
+    // hresetn low for 20 ns from phase_ns after a rising clk edge. Returns where the fabric reset ends.
+    task host_reset_at(real phase_ns);
+      @(posedge clk);
+      #(phase_ns);
+      clear_own_edge(0);
+      set_resets(rst_n, 0);
+      #20.0;
+      clear_own_edge(0);
+      set_resets(rst_n, 1);
+      @(posedge hclk);
+      @(posedge hclk);
+      #0.05;
+    endtask
+
+    // rising hclk edges in (from_ns, to_ns], with hclk rising at 1 ns and every 2 ns after
+    function int hclk_edges(real from_ns, real to_ns);
+      int count;
+      count = int'($floor((to_ns - 1.0) / 2.0)) - int'($floor((from_ns - 1.0) / 2.0));
+      return count < 0 ? 0 : count;
+    endfunction
+
+    // The slave takes the core to be in reset from the second rising hclk edge after rst_n falls to the
+    // fourth after it rises. A read whose address phase is taken on one of those edges gets one wait
+    // state and ERROR, and one still waiting at the first ends in ERROR by the fifth edge. Reads from
+    // the fifth edge after the release return the word, and earlier ones the word or ERROR. An edge
+    // that meets a reset pin is counted on either side of it.
+    task check_reset_reads(realtime fall_ns, realtime rise_ns, bit [31:0] expected[$], string what, ref int last_edge_reads);
+      int fall_early;
+      int fall_late;
+      int rise_early;
+      int rise_late;
+      bit correct;
+      string response;
+      foreach (ahb_results[index]) begin
+        response = "OKAY";
+        if (ahb_results[index].error) response = "ERROR";
+        if (!ahb_results[index].done) begin
+          fail($sformatf("%s: grid read %0d did not complete", what, index));
+          continue;
+        end
+        fall_early = hclk_edges(fall_ns + 0.002, ahb_results[index].address_ns);
+        fall_late = hclk_edges(fall_ns - 0.002, ahb_results[index].address_ns);
+        rise_early = hclk_edges(rise_ns + 0.002, ahb_results[index].address_ns);
+        rise_late = hclk_edges(rise_ns - 0.002, ahb_results[index].address_ns);
+        correct = !ahb_results[index].error && ahb_results[index].rdata == expected[index];
+        if (fall_early >= 2 && rise_late <= 4) begin
+          if (!ahb_results[index].error || ahb_results[index].waits != 2)
+            fail($sformatf("%s: grid read %0d, %0d hclk edges after rst_n fell and %0d after it rose, got %s after %0d hclk cycles, expected ERROR after 2",
+                           what, index, fall_early, rise_late, response, ahb_results[index].waits));
+          if (rise_early == 4 && rise_late == 4) last_edge_reads++;
+        end else if (rise_early >= 5) begin
+          if (!correct)
+            fail($sformatf("%s: grid read %0d, %0d hclk edges after rst_n rose, got %s data %h, expected OKAY data %h", what, index,
+                           rise_early, response, ahb_results[index].rdata, expected[index]));
+        end else if (!ahb_results[index].error && !correct) begin
+          fail($sformatf("%s: grid read %0d around the reset returned %h, expected %h or ERROR", what, index,
+                         ahb_results[index].rdata, expected[index]));
+        end
+        if (ahb_results[index].error && fall_late <= 1 && hclk_edges(fall_ns + 0.002, ahb_results[index].end_ns) > 5)
+          fail($sformatf("%s: grid read %0d waiting when the core reset came ended %0d hclk edges after rst_n fell", what, index,
+                         hclk_edges(fall_ns + 0.002, ahb_results[index].end_ns)));
+      end
+    endtask
+
+    // Each state of the control, and a grid read, meets rst_n alone at every 0.1 ns of the hclk period.
+    // The core disarms at once and keeps its memories, and the registers keep their values.
+    task core_reset_phases();
+      string states[5] = '{"disarmed", "arming", "run", "drain", "a grid read"};
+      evm_symbol list[$];
+      longint starts[$];
+      int ids[$];
+      bit [31:0] expected[$];
+      realtime fall_ns;
+      realtime rise_ns;
+      real phase_ns;
+      int last_edge_reads;
+      int layer;
+      string what;
+      send_options_t options;
+
+      reg_write(ADDR_CONFIG, 32'h1);
+      last_edge_reads = 0;
+      for (int state = 0; state < 5; state++)
+        for (int index = 0; index < 20; index++) begin
+          phase_ns = 0.1 * index;
+          what = $sformatf("rst_n %0.1f ns after hclk rises, %s", phase_ns, states[state]);
+          step = what;
+          list.delete();
+          starts.delete();
+          ids.delete();
+          case (state)
+            0: begin
+              command(CTRL_SWAP);
+              model.swap();
+              wait_status(STATUS_SWAP_PENDING, 1, what);
+              core_reset_at(phase_ns, fall_ns, rise_ns);
+            end
+
+            // waiting for both first beats, or for the observation's
+            1: begin
+              arm(1, 1, 1);
+              if (index % 2) begin
+                options = plain_options();
+                options.obs_beats = 0;
+                ids.push_back(send_symbol(stimulus.channel_symbol(1, 1), options));
+                while (!ref_first_cycle.exists(ids[0])) @(negedge clk);
+                wait_clk(20);
+              end
+              core_reset_at(phase_ns, fall_ns, rise_ns);
+            end
+
+            // inside a data symbol after a DMRS symbol
+            2: begin
+              arm(1, 1, 1);
+              list.push_back(stimulus.channel_symbol(1, 1));
+              list.push_back(stimulus.channel_symbol(1, 0));
+              options = fresh_options();
+              foreach (list[symbol]) begin
+                starts.push_back(obs_enqueued);
+                void'(send_symbol(list[symbol], options));
+                options.obs_delay = 0;
+              end
+              model.symbol(list[0]);
+              wait_obs_count(starts[1] + ANTENNAS + 8 * index);
+              core_reset_at(phase_ns, fall_ns, rise_ns);
+            end
+
+            // DISARM in a DMRS symbol, reset while its gains are computed
+            3: begin
+              arm(1, 1, 1);
+              list.push_back(stimulus.channel_symbol(1, 1));
+              list.push_back(stimulus.channel_symbol(1, 0));
+              list.push_back(stimulus.channel_symbol(1, 1));
+              options = fresh_options();
+              foreach (list[symbol]) begin
+                starts.push_back(obs_enqueued);
+                ids.push_back(send_symbol(list[symbol], options));
+                options.obs_delay = 0;
+              end
+              model.symbol(list[0]);
+              model.symbol(list[1]);
+              wait_obs_count(starts[2] + list[2].subcarriers() * ANTENNAS / 2);
+              command(CTRL_DISARM);
+              while (!obs_last_cycle.exists(ids[2])) @(negedge clk);
+              wait_clk(16);
+              core_reset_at(phase_ns, fall_ns, rise_ns);
+            end
+
+            // Low halves back to back, from before the reset to after it. Reads in reset take three
+            // cycles each, so the pulse is lengthened by up to two hclk periods to bring a read onto
+            // every edge around the release.
+            default: begin
+              expected.delete();
+              ahb_list.delete();
+              for (int read = 0; read < 12; read++) begin
+                layer = (read / 2) % LAYERS;
+                ahb_list.push_back(transfer(0, grid_address(read % 2, layer, 0, 0)));
+                expected.push_back(read % 2 == GRID_SUM ? model.sums[layer][0][31:0] : model.estimate[layer][0][31:0]);
+              end
+              fork
+                ahb_execute();
+                begin
+                  wait_hclk(4 + index % 2);
+                  core_reset_at(phase_ns, fall_ns, rise_ns, 20.0 + 2.0 * (index % 3));
+                end
+              join
+              check_reset_reads(fall_ns, rise_ns, expected, what, last_edge_reads);
+            end
+          endcase
+
+          model.reset_core();
+          wait_streams_drained(20000);
+          expect_core_state_lost(what);
+          expect_quiet_events(7'h1 << EVENT_DISARMED, what);
+          expect_register(ADDR_CONFIG, 32'h1, what);
+          layer = index % LAYERS;
+          expect_grid(GRID_ESTIMATE, layer, 0, model.estimate[layer][0], what);
+          expect_grid(GRID_SUM, layer, 0, model.sums[layer][0], what);
+        end
+      check(last_edge_reads > 0, "no grid read fell on the last hclk edge of a core reset");
+      $display("core reset phases: %0d grid reads on the last hclk edge of a core reset", last_edge_reads);
+
+      what = "after the rst_n phases";
+      arm(1, 1, 1);
+      list.delete();
+      list.push_back(stimulus.channel_symbol(1, 1));
+      list.push_back(stimulus.channel_symbol(1, 0));
+      run_symbols(list, fresh_options(), what);
+      disarm(what);
+      check_events(DATAPATH_EVENTS, what);
+      check_grids(1, what);
+    endtask
+
+    // Each state of the control, and a grid read, meets hresetn alone at every 0.1 ns of the clk period.
+    // The registers reset and irq falls, and the core ends the current symbol with the configuration
+    // that it took at ARM and disarms.
+    task host_reset_phases();
+      string states[5] = '{"disarmed", "arming", "run", "drain", "a grid read"};
+      evm_symbol list[$];
+      longint starts[$];
+      int ids[$];
+      real phase_ns;
+      int layer;
+      int rb;
+      int active;
+      bit [31:0] status;
+      string what;
+      send_options_t options;
+
+      for (int state = 0; state < 5; state++)
+        for (int index = 0; index < 10; index++) begin
+          phase_ns = 0.1 * index;
+          what = $sformatf("hresetn %0.1f ns after clk rises, %s", phase_ns, states[state]);
+          step = what;
+          list.delete();
+          starts.delete();
+          ids.delete();
+          layer = index % LAYERS;
+          rb = index % 2;
+          read_status(status);
+          active = status[STATUS_ACTIVE_SET];
+          clear_events();
+          reg_write(ADDR_IRQ_ENABLE, 32'h1 << EVENT_LOAD_ERROR);
+          send_weights(SET_A, 1, 0, 0);
+          wait_clk(60);
+          wait_hclk(3);
+          check(irq == 1, $sformatf("%s: irq low with an enabled event", what));
+          model.events = '0;
+
+          case (state)
+            0: host_reset_at(phase_ns);
+
+            // waiting for both first beats, or for the observation's
+            1: begin
+              arm(1, 1, 1);
+              if (index % 2) begin
+                options = plain_options();
+                options.obs_beats = 0;
+                ids.push_back(send_symbol(stimulus.channel_symbol(1, 1), options));
+                while (!ref_first_cycle.exists(ids[0])) @(negedge clk);
+                wait_clk(20);
+              end
+              host_reset_at(phase_ns);
+            end
+
+            // inside a data symbol after a DMRS symbol: that symbol completes, the next is not taken
+            2: begin
+              arm(1, 1, 1);
+              list.push_back(stimulus.channel_symbol(1, 1));
+              list.push_back(stimulus.channel_symbol(1, 0));
+              list.push_back(stimulus.channel_symbol(1, 0));
+              options = fresh_options();
+              foreach (list[symbol]) begin
+                starts.push_back(obs_enqueued);
+                void'(send_symbol(list[symbol], options));
+                options.obs_delay = 0;
+              end
+              model.symbol(list[0]);
+              model.symbol(list[1]);
+              model.disarm();
+              wait_obs_count(starts[1] + ANTENNAS + 8 * index);
+              host_reset_at(phase_ns);
+              wait_event(EVENT_DISARMED, what);
+            end
+
+            // DISARM in a DMRS symbol, reset while its gains are computed
+            3: begin
+              arm(1, 1, 1);
+              list.push_back(stimulus.channel_symbol(1, 1));
+              list.push_back(stimulus.channel_symbol(1, 0));
+              list.push_back(stimulus.channel_symbol(1, 1));
+              options = fresh_options();
+              foreach (list[symbol]) begin
+                starts.push_back(obs_enqueued);
+                ids.push_back(send_symbol(list[symbol], options));
+                options.obs_delay = 0;
+                model.symbol(list[symbol]);
+              end
+              model.disarm();
+              wait_obs_count(starts[2] + list[2].subcarriers() * ANTENNAS / 2);
+              command(CTRL_DISARM);
+              while (!obs_last_cycle.exists(ids[2])) @(negedge clk);
+              wait_clk(16);
+              host_reset_at(phase_ns);
+              wait_event(EVENT_DISARMED, what);
+            end
+
+            // a read in progress, then a read in the first cycle after the reset
+            default: begin
+              fork
+                grid_read_halves(GRID_SUM, layer, rb, model.sums[layer][rb], what);
+                begin
+                  wait_hclk(1 + index % 3);
+                  host_reset_at(phase_ns);
+                end
+              join
+              expect_grid(GRID_ESTIMATE, layer, rb, model.estimate[layer][rb], $sformatf("%s, first cycle after it", what));
+            end
+          endcase
+
+          check(irq == 0, $sformatf("%s: irq high after a fabric reset", what));
+          expect_register_reset(what);
+          wait_status(STATUS_ARMED, 0, what);
+          wait_streams_drained(20000);
+          read_status(status);
+          check(status[STATUS_ACTIVE_SET] == 1'(active), $sformatf("%s: active set changed by a fabric reset", what));
+          model.armed = 0;
+          expect_quiet_events(7'h1 << EVENT_DISARMED, what);
+          expect_grid(GRID_ESTIMATE, layer, rb, model.estimate[layer][rb], what);
+          expect_grid(GRID_SUM, layer, rb, model.sums[layer][rb], what);
+        end
+
+      // a symbol after the last disarm is discarded, and the block arms again
+      what = "after the hresetn phases";
+      void'(send_symbol(stimulus.random_symbol(1, 1, 1000), plain_options()));
+      wait_streams_drained();
+      check_grids(1, what);
+      arm(1, 1, 1);
+      list.delete();
+      list.push_back(stimulus.channel_symbol(1, 1));
+      list.push_back(stimulus.channel_symbol(1, 0));
+      run_symbols(list, fresh_options(), what);
+      disarm(what);
+      check_events(DATAPATH_EVENTS, what);
+      check_grids(1, what);
+    endtask
+
     // ---------------------------------------------------------------- test: core reset
 
     task test_core_reset();
@@ -2589,6 +3152,7 @@ module mottramite_evm_tb;
       check_events(DATAPATH_EVENTS, "load after reset");
       check_grids(2, "load after reset");
 
+      core_reset_phases();
       random_resets(4);
     endtask
 
@@ -2749,6 +3313,7 @@ module mottramite_evm_tb;
       check_events(DATAPATH_EVENTS, "after fabric reset");
       check_grids(3, "after fabric reset");
 
+      host_reset_phases();
       random_resets(4);
     endtask
 

@@ -19,6 +19,7 @@ sat -verify -tempinduct -prove trigger 0 \
     -prove gold.u_ctrl.align_error_q gate.u_ctrl.align_error_q \
     -prove gold.u_ctrl.arm_request_q gate.u_ctrl.arm_request_q \
     -prove gold.u_ctrl.clear_request_q gate.u_ctrl.clear_request_q \
+    -prove gold.u_ctrl.claimed_q gate.u_ctrl.claimed_q \
     -prove gold.u_ctrl.clear_start_q gate.u_ctrl.clear_start_q \
     -prove gold.u_ctrl.corr_threshold_q gate.u_ctrl.corr_threshold_q \
     -prove gold.u_ctrl.disarm_request_q gate.u_ctrl.disarm_request_q \
@@ -29,7 +30,9 @@ sat -verify -tempinduct -prove trigger 0 \
     -prove gold.u_ctrl.energy_threshold_q gate.u_ctrl.energy_threshold_q \
     -prove gold.u_ctrl.layer_disable_q gate.u_ctrl.layer_disable_q \
     -prove gold.u_ctrl.reference_flush_q gate.u_ctrl.reference_flush_q \
+    -prove gold.u_ctrl.recovering_q gate.u_ctrl.recovering_q \
     -prove gold.u_ctrl.reference_seek_q gate.u_ctrl.reference_seek_q \
+    -prove gold.u_ctrl.reference_skip_q gate.u_ctrl.reference_skip_q \
     -prove gold.u_ctrl.gains_valid_q gate.u_ctrl.gains_valid_q \
     -prove gold.u_ctrl.state_q gate.u_ctrl.state_q \
     -prove gold.u_ctrl.status_q gate.u_ctrl.status_q \
