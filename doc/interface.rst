@@ -299,19 +299,20 @@ A read of bits [31:0] fetches the whole 64-bit word from the core, with wait
 states until it arrives, and keeps bits [63:32] in a holding register. A fetch
 takes 5 wait states while the addressed macro is free, at most 7 while the
 datapath holds it for one read-modify-write, and at most 126 while a clear
-runs, because it then waits for the rest of the clear's 256 core cycles. A read
-of bits [63:32] that directly follows the read of bits [31:0] of the same
+runs, because it then waits for the rest of the clear's 256 core cycles. A
+read of bits [63:32] that directly follows the read of bits [31:0] of the same
 word, with no other grid read between, returns the held half with no wait
 state, so that both halves come from the same update. Any other read of bits
-[63:32] fetches the word anew. Register accesses between the two halves do
-not disturb the holding register. A grid read that ends in ERROR, and a fabric
-reset, empty it. A read of the held half is answered from the holding
-register, also while the core is in reset. Any other grid read while the core
-is in reset takes one wait state and then the ERROR response. The slave takes the core to be in reset from the
-second ``hclk`` edge after ``rst_n`` falls to the fourth ``hclk`` edge after
-``rst_n`` rises (section 9). A grid read that is still waiting at the window's
-start gets the ERROR response from the next edge on.
-``haddr[1:0]`` is ignored in the grid window.
+[63:32] fetches the word anew. Register accesses between the two halves do not
+disturb the holding register. A grid read that ends in ERROR, and a fabric
+reset, empty it. ``haddr[1:0]`` is ignored in the grid window.
+
+The slave takes the core to be in reset from the second ``hclk`` edge after
+``rst_n`` falls to the fourth ``hclk`` edge after ``rst_n`` rises (section 9).
+A read of the held half is answered from the holding register, also in that
+window. Any other grid read whose address phase falls in it takes one wait
+state and then the ERROR response, and a grid read that is still waiting at
+the window's start gets the ERROR response from the next edge on.
 
 The words are laid out as follows.
 
@@ -406,9 +407,9 @@ discarded
 =====================================================  ==============================================
 
 After a core reset the reference stream counts as inside a symbol until its
-first last beat. An observation symbol that is paired with the next
-reference first beat is processed at once, and its antenna 15 of subcarrier 0 waits for that beat
-(section 3).
+first last beat. An observation symbol that is paired with the next reference
+first beat is processed at once, and its antenna 15 of subcarrier 0 waits for
+that beat (section 3).
 
 The rule pairs each symbol with its own reference at every offset that
 section 4 allows, from a reference 10 subcarriers ahead (buffer and slice
@@ -438,9 +439,9 @@ therefore never slips by a whole symbol.
 7.3 Disarming
 -------------
 
-DISARM takes effect after the last beat of the observation symbol in
-progress, or at once between symbols, also while a first beat waits for
-gains (section 3). The pipeline then drains, the last RB's sums are written, the reference
+DISARM takes effect after the last beat of the observation symbol in progress,
+or at once between symbols, also while a first beat waits for gains (section
+3). The pipeline then drains, the last RB's sums are written, the reference
 buffer is flushed, and DISARMED is set. A DISARM while the block is still
 waiting for its first beats takes effect as soon as the back end is idle,
 which is within a few cycles. A fabric reset alone acts as a DISARM.
@@ -450,10 +451,11 @@ which is within a few cycles. A fabric reset alone acts as a DISARM.
 
 The lanes read the active set. SWAP is pending until the idle set is loaded
 when a DMRS symbol's first beat enters the input register, and the new set is
-then used from that symbol's first beat. A load that completes while that
-first beat waits for gains therefore swaps at that symbol. Gains are therefore always estimated with the weights
-that they equalize. A load that starts while a swap is pending and the idle
-set is not yet loaded is allowed, and the swap waits for it to complete.
+then used from that symbol's first beat, so gains are always estimated with
+the weights that they equalize. A load that completes while that first beat
+waits for gains swaps at that symbol. A load that starts while a swap is
+pending and the idle set is not yet loaded is allowed, and the swap waits for
+it to complete.
 
 8 Requests that meet
 ====================

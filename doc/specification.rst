@@ -181,14 +181,14 @@ For a valid RB the gain is g = P * conj(C) / abs(C)^2, computed as follows.
 4. gI = q with the sign of CnI, and gQ = q with the opposite sign of CnQ.
    A part whose Cn is 0 gives 0.
 
-The gain is in 2.13 format. The divider is radix 2 and restoring, one
-quotient bit a cycle. A valid layer takes 43 cycles (normalization, K and the
-first numerator in 10, then two quotients of 15 steps with one cycle of set-up
-each, and one to finish), which is 21.5 cycles per real quotient, and an
-invalid layer 1 cycle. The four complex gains of an RB are written within 174
-cycles of layer 3's estimator sum for the RB's last subcarrier (edge 12 of
-section 6), inside the 192 cycles of an RB at four lanes. The divider keeps the four layers' (C, P) of one RB while the estimator
-sums the next.
+The gain is in 2.13 format. The divider is radix 2 and restoring, one quotient
+bit a cycle. A valid layer takes 43 cycles (normalization, K and the first
+numerator in 10, then two quotients of 15 steps with one cycle of set-up each,
+and one to finish), which is 21.5 cycles per real quotient, and an invalid
+layer 1 cycle. The four complex gains of an RB are written within 174 cycles
+of layer 3's estimator sum for the RB's last subcarrier (edge 12 of section
+6), inside the 192 cycles of an RB at four lanes. The divider keeps the four
+layers' (C, P) of one RB while the estimator sums the next.
 
 The estimate word written for RB r and layer L holds gI, gQ, CnI[15:4],
 CnQ[15:4] and n, as the interface document, section 6.4, lays out.
@@ -339,11 +339,12 @@ it is not, the seek also pops the next first beat that reaches the head.
 ---------------
 
 The control keeps the active set, the idle set's loaded flag and the swap
-request. The loaded flag clears at the first beat of a load and at a swap,
-and sets after a good last beat. A swap takes effect when the swap is
-requested, the idle set is loaded, and either a DMRS symbol's first beat
-enters the input register, or no observation first beat can enter (DISARMED,
-DRAIN, and ARM_REFERENCE while a first beat would be discarded). The weight banks are read in ARM_REFERENCE, ARM_OBSERVE and RUN.
+request. The loaded flag clears at the first beat of a load and at a swap, and
+sets after a good last beat. A swap takes effect when the swap is requested,
+the idle set is loaded, and either a DMRS symbol's first beat enters the input
+register, or no observation first beat can enter (DISARMED, DRAIN, and
+ARM_REFERENCE while a first beat would be discarded). The weight banks are
+read in ARM_REFERENCE, ARM_OBSERVE and RUN.
 
 7.3 Counting
 ------------
