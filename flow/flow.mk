@@ -15,7 +15,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 ODB_PY   := openroad -python
 TIMING   := flow/timing.tcl $(FLOW_SDC) $(SIGNOFF_SDCS)
 
-.PHONY: synth floorplan chains place tree reorder cts cts-clocks cts-clocks-bad groute droute eco hold final gds views flow-ci check-floorplan check-floorplan-bad check-chains placement-image layout-image FORCE
+.PHONY: synth floorplan chains place tree reorder cts cts-clocks cts-clocks-bad groute droute eco hold swap final gds views flow-ci check-floorplan check-floorplan-bad check-chains placement-image layout-image FORCE
 
 synth:     $(B)/1_synth.v
 floorplan: $(B)/2_6_pins.odb
@@ -28,6 +28,7 @@ groute:    $(B)/5_1_groute.odb
 droute:    $(B)/5_2_droute.odb
 eco:       $(B)/5_3_eco.odb
 hold:      $(B)/5_4_hold.odb
+swap:      $(B)/5_5_swap.odb
 final:     $(B)/final.odb
 gds:       $(B)/final.gds
 
@@ -67,7 +68,8 @@ $(eval $(call stamp,groute,$(B)/4_1_cts.odb flow/global_route.tcl flow/hold_pass
 $(eval $(call stamp,droute,$(B)/5_1_groute.odb flow/detail_route.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER DROUTE_ITERATIONS))
 $(eval $(call stamp,eco,$(B)/5_2_droute.odb flow/eco.tcl flow/hold_passes.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER DROUTE_ITERATIONS ECO_SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call stamp,hold,$(B)/5_3_eco.odb flow/eco.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) CLOCK_MIN_LAYER DROUTE_ITERATIONS FAST_HOLD_MARGIN))
-$(eval $(call stamp,final,$(B)/5_4_hold.odb flow/final.tcl,FILL_CELLS PHYSICAL_CELLS))
+$(eval $(call stamp,swap,$(B)/5_4_hold.odb flow/vt_swap.tcl flow/figures.tcl $(TIMING),$(TIMING_SETTINGS) ECO_SETUP_MARGIN FAST_HOLD_MARGIN))
+$(eval $(call stamp,final,$(B)/5_5_swap.odb flow/final.tcl,FILL_CELLS PHYSICAL_CELLS))
 $(eval $(call stamp,gds,$(B)/final.odb flow/stream.py,TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS GDS_EMPTY_ALLOWED))
 
 # A failed stage shows the end of its log.
@@ -162,6 +164,9 @@ $(B)/5_3_eco.odb: $(B)/eco.inputs
 
 $(B)/5_4_hold.odb: $(B)/hold.inputs
 	$(call run,ECO_ROUND=hold $(OPENROAD) flow/eco.tcl,hold)
+
+$(B)/5_5_swap.odb: $(B)/swap.inputs
+	$(call run,$(OPENROAD) flow/vt_swap.tcl,vt_swap)
 
 $(B)/final.odb: $(B)/final.inputs
 	$(call run,$(OPENROAD) flow/final.tcl,final)
