@@ -35,6 +35,8 @@ testbench run named for R1 to R34 passed on the final RTL of release 1.1
 (``53bc042``) in the sign-off runs of runs 23 and 30, on the RTL and on both
 netlists. Those named for R35 to R48 ran on the patched RTL and the ECO's
 netlists in the sign-off run of the ECO, whose record is in ``runs/eco1.rst``.
+Those named for R56 to R58 passed on the RTL of ``a14aa9d`` and on both
+netlists of run 53 in its sign-off (``runs/release14.rst``).
 
 2 Findings
 ==========

@@ -79,7 +79,8 @@ chains: chains 0 to 7 on ``clk`` and chain 8 on ``hclk``, both clocks at
 ``scan_in[i]`` to ``scan_out[i]``, and its pins stand side by side on the
 south edge. The scan flip-flops have an inverting output, so a chain of odd
 length returns its pattern inverted. The chains of release 1.3 hold 704 to
-715 flip-flops on ``clk`` and 228 on ``hclk``, 5,894 in all (run 44). Their
+715 flip-flops on ``clk`` and 228 on ``hclk``, 5,894 in all (run 44), and
+those of run 53 hold 707 to 714 and 230, 5,918 in all. Their
 order follows the clock tree's leaves, and their ends are port registers
 near the mean clock arrival, so the test program takes the order and the
 lengths from the delivered netlist.
@@ -172,7 +173,30 @@ therefore estimates. The standard-cell idle power ratio leaves the macros out.
 9 Releases
 ==========
 
-9.1 Release 1.3
+9.1 Release 1.4 candidate
+-------------------------
+
+The RTL after release 1.3 changes what is seen at the ports in three ways,
+which the interface document states:
+
+* after ARM, and after an alignment error, each observation symbol is
+  paired with its own reference symbol at every offset that the interface
+  allows, so a reference that follows its observation by up to 15 beats no
+  longer loses the first symbol or slips by one (sections 7.1 and 7.2);
+* a SWAP while arming takes effect at once only while the reference stream
+  is inside a symbol whose first beat was discarded;
+* the slave counts the core as in reset from the second ``hclk`` edge after
+  ``rst_n`` falls to the fourth after it rises, two edges later than
+  release 1.3 at either end, for the ERROR response of grid reads
+  (section 6.4).
+
+Run 53 lays it out from synthesis with release 1.3's outline, pins and
+constraints. It is not signed off: the port-register skew of ``clk`` is
+56.1 ps at SS against 47 ps (``runs/release14.rst``, section 4), which
+widens the window that the unit sees at the ports of ``clk``. Release 1.3
+stays the release for integration until that item is closed.
+
+9.2 Release 1.3
 ---------------
 
 Release 1.3 is built from synthesis with the layer disable in the RTL, and
@@ -199,7 +223,7 @@ The scan order differs from release 1.2's, since the chains follow the
 clock tree's leaves (section 4). The setup slack at SS is +3.7 ps, below
 release 1.2's +18.8 ps (``runs/release13.rst``).
 
-9.2 Release 1.2
+9.3 Release 1.2
 ---------------
 
 Release 1.2 is release 1.1 with the layer disable of the specification,

@@ -24,9 +24,22 @@ Release  Commit       Run          Content
 1.3      ``59b44de``  44, 50       LAYER_DISABLE in the RTL, built from synthesis; scan chains
                                    reordered along the clock tree's leaves, SI hold margin of
                                    its own
+1.4      not          53, 55       Pairing at arming and after an alignment error chosen by the
+         released                  reference stream's position, reset views through synchronizers,
+                                   threshold-voltage swap stage after routing; not signed off,
+                                   port-register skew open
 =======  ===========  ===========  =================================================================
 
-2 Release 1.3
+2 Release 1.4 candidate
+=======================
+
+Run 53 built the mended RTL from synthesis (``runs/release14.rst``). The
+sign-off at ``a5416e6`` on its build (run 55) lists the port-register skew
+of ``clk`` (56.1 ps at SS against 47.05 ps) as open, so no ``--release`` run
+was made and release 1.4 is not released. Setup at SS is +20.2 ps, which
+meets release 1.2's bar of +15 ps.
+
+3 Release 1.3
 =============
 
 Release 1.3 is function-equal to release 1.2, with the same testbench, and
@@ -49,10 +62,10 @@ Setup at SS is +3.7 ps against release 1.2's bar of +15 ps, which stands in
 buffers on SI pins fell from 4,168 to 35 (bar 1,042).
 
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Content
+4.1 Content
 -----------
 
 Release 1.2 holds release 1.1's RTL, constraints and flow unchanged, and
@@ -65,7 +78,7 @@ registers, with no release cell moved, removed or resized. At its commit,
 1.1's ``final.odb`` in ``build/mottramite_evm_eco1/``, and runs both sign-off
 configurations and both sets of own checks. The record is ``runs/eco1.rst``.
 
-3.2 Verdicts
+4.2 Verdicts
 ------------
 
 ``signoff run signoff/mottramite_evm_eco1.toml --release`` on a checkout of
@@ -99,11 +112,11 @@ build gave (run 41)::
     SIGNOFF PASS mottramite_evm_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-3.3 Open items of release 1.2
+4.3 Open items of release 1.2
 -----------------------------
 
 * Five mutants survive, within the bars (26 of 30, at the bar of 26; 19 of
-  20 in control). Four are release 1.1's (section 4.2). The fifth inverts
+  20 in control). Four are release 1.1's (section 5.2). The fifth inverts
   bit 5 of the CLEAR row address in the grid, and is not caught because
   CLEAR writes zero to every row and the order of its rows is free by the
   specification.
@@ -118,10 +131,10 @@ build gave (run 41)::
 * Release 1.1's open items stand for release 1.2 as well, since the ECO
   keeps its clock tree and hold buffers.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Verdicts
+5.1 Verdicts
 ------------
 
 ``signoff run signoff/mottramite_evm.toml --release`` on a checkout of
@@ -133,7 +146,7 @@ build gave (run 41)::
 On release 1.2's checkout ``50e49cc``, with the same build, release 1.1's
 configuration gave the same verdict again (run 39).
 
-4.2 Open items of release 1.1
+5.2 Open items of release 1.1
 -----------------------------
 
 * The SRAM-input hold buffers were not brought to a quarter of run 23's
@@ -160,7 +173,7 @@ configuration gave the same verdict again (run 39).
 * The Liberty views carry no OCV derate, which at SS is up to about 37 ps
   on a port path (``doc/integration.rst``).
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 ``signoff run signoff/mottramite_evm.toml --release`` on a checkout of

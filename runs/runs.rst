@@ -131,6 +131,18 @@ Run    RTL                     Flow                Stage       WNS clk    TNS   
                                                    sign-off
 50     ``59b44de``             run 44's build      release     +3.7       0.0        +4.6       --          0    8,002          51.4    5.3    ``release13.rst``
                                                    sign-off
+51     ``fad1059``             ``fad1059``         stopped in  --         --         --         --          --   --             --      --     ``release14.rst``
+                                                   global
+                                                   placement
+52     ``2fcf0a3``             ``2fcf0a3``         stopped at  --         --         --         --          --   --             --      --     ``release14.rst``
+                                                   global
+                                                   route
+53     ``ec5f3ea``             ``ec5f3ea``,        synthesis   +20.2      0.0        +4.4       0           0    8,283          52.0    5.6    ``release14.rst``
+                               ``a14aa9d`` from    to
+                               the swap stage      sign-off
+54     ``a14aa9d``             run 53's build      record      +20.2      0.0        +4.4       --          0    8,283          52.0    5.6    ``release14.rst``
+                                                   sign-off
+55     ``a5416e6``             run 53's build      sign-off    +20.2      0.0        +4.4       --          0    8,283          52.0    5.6    ``release14.rst``
 =====  ======================  ==================  ==========  =========  =========  =========  ==========  ===  =============  ======  =====  ===========================
 
 Run 4 is ``bash .ci/run`` on a clean checkout of ``fa8bebd`` with an empty

@@ -7,84 +7,98 @@ channel on DMRS symbols, equalizes data symbols, and sums error and
 reference energy for every RB and layer, which software reads over AHB-Lite.
 It is one flat block in ASAP7 at 1.0625 GHz with 24 `fakeram_256x64` macros,
 taken from RTL to GDS and hand-off views by the project's own OpenROAD flow.
-The per-layer disable (LAYER_DISABLE, CONFIG bits [7:4]) is part of the RTL,
-and release 1.3 is function-equal to release 1.2.
+The per-layer disable (LAYER_DISABLE, CONFIG bits [7:4]) is part of the RTL.
+The RTL of this commit pairs each observation symbol with its own reference
+symbol at arming and after an alignment error at every offset that the
+interface allows, and samples each domain's reset in the other only through
+a synchronizer.
 
-![Routed layout of run 44](runs/layout.png)
+![Routed layout of run 53](runs/layout.png)
 
-The picture is the routed database of run 44 (release 1.3), with signal
-layers M2 (light blue) to M7 (red) over the weight banks in four lane
-columns and the grid macros in two back-end columns (`make layout-image`).
+The picture is the routed database of run 53, with signal layers M2 (light
+blue) to M7 (red) over the weight banks in four lane columns and the grid
+macros in two back-end columns (`make layout-image`).
 
 ## Targets and results
 
-The table gives the specification's targets against release 1.3, built by
-`make signoff` from a clean checkout of `10e3c68` at eight threads (run 44,
-`runs/release13.rst`). Timing is sign-off's, with extracted parasitics and
-5% OCV. Figures that cross a macro rest on its typical-only model and are
-estimates.
+The table gives the specification's targets against run 53, `make signoff`
+from a clean checkout of `ec5f3ea` into an empty build folder, continued at
+`a14aa9d` from the swap stage on (`runs/release14.rst`). Timing is
+sign-off's, with extracted parasitics and 5% OCV. Figures that cross a macro
+rest on its typical-only model and are estimates.
 
-| Target | Limit | Measured (run 44) |
+| Target | Limit | Measured (run 53) |
 |---|---|---|
-| Setup, `clk` | 941 ps at SS with OCV | +3.7 ps SS, +117.3 ps TT, +166.2 ps FF |
-| Setup, shift mode | 10 ns | +576.0 ps SS |
-| Hold, both modes | SS and FF | +19.6 ps SS, +10.2 ps TT, +4.6 ps FF |
-| Port-register skew | 47 ps | 36.7 ps (FF, worst corner) |
-| Clock pin slew at TT | 60 ps | 44.7 ps |
-| Static IR drop | 3% per rail | 1.29% VDD, 1.27% VSS |
-| Utilization at start | 48% | 48.0% (51.4% routed) |
-| Cells | about 50,000 | 53,446 synthesized, 61,322 placed |
-| SLVT share | 32% | 5.3% |
+| Setup, `clk` | 941 ps at SS with OCV | +20.2 ps SS, +112.6 ps TT, +145.1 ps FF |
+| Setup, shift mode | 10 ns | +560.8 ps SS |
+| Hold, both modes | SS and FF | +16.6 ps SS, +9.8 ps TT, +4.4 ps FF |
+| Port-register skew | 47 ps | 56.1 ps at SS, 47.6 ps at FF: **not met** |
+| Clock pin slew at TT | 60 ps | 50.8 ps |
+| Static IR drop | 3% per rail | 1.29% (9.06 mV), worst rail |
+| Utilization at start | 48% | 48.0% (52.0% routed) |
+| Cells | about 50,000 | 55,048 synthesized, 63,549 placed |
+| SLVT share | 32% | 5.6% |
 | Sample to RB sum | 14 cycles | 13 |
 | Weight address to operand | 4 cycles | 3 |
-| Idle to full-load power | 15% | 11.39% at TT (14.25% at SS) |
-| Throughput | 66 M subcarriers/s | 66.4 M/s, 4 lanes |
+| Idle to full-load power | 15% | 11.28% at TT (14.19% at SS) |
+| Throughput | 66 M subcarriers/s | 66.4 M/s on data symbols (16 cycles a subcarrier, 4 lanes); 66.3 M/s over a slot of 256-RB symbols with four DMRS symbols, derived from the 186-cycle gain wait |
 | Router markers, DRC, LVS | none | 0; `drc`, `lvs` pass |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 |
 | Coverage | 90% of lines and branches | 100% |
-| Hold buffers on SI pins | at most 1,042 | 35 (7,021 hold buffers in release 1.2, 2,733 now) |
+| Hold buffers on SI pins | at most 1,042 | 50 (3,063 hold buffers in all) |
 
 ## Status
 
-Release 1.3 is commit `59b44de`. The machine's `signoff` command is the
-sign-off, and `signoff run --release` at `59b44de` on run 44's build gave
-(run 50):
+Run 53 is not signed off. `signoff run` at `a5416e6` on its build gave
+(run 55):
 
+    OPEN  clocks       13 of 16 items passed, 657 s
+            fail port_skew/func/SS/clk: 0.056123 ns (at most 0.04705), u_wgt_load.event_load_error$_SDFF_PN0_/CLK at 0.358, mean 0.3019; 3 of 351 port registers over
+    PASS  slack        42 of 42 items passed, 421 s
     PASS  record       23 of 23 items passed, 0 s
-    SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN mottramite_evm (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Setup at SS is met at +3.7 ps but misses release 1.2's bar of +15 ps, which
-stands open below.
+The port-register skew of `clk` misses its bar by 9.1 ps at SS: the register
+`u_wgt_load.event_load_error`, which takes `wgt_tlast` from its port, is
+clocked 56.1 ps after the mean of the port registers. It stands in
+`signoff/pending` (`runs/release14.rst`, section 4). Release 1.3 (`59b44de`)
+remains the last signed-off release, with the faults of the interface
+document's pairing and reset rules that this commit mends.
 
-Every own check of `make own-checks` passed in run 44, and every failing
-case among them failed as it must: scan shift through all nine chains of the final netlist, the four-state
-run, both latencies, the idle ratio, the views check, the abstract's size and
-360 pins against release 1.2's (`make lef-match`), the chain rules, the bus
-plan (`doc/bus_plan.rst`, renewed from run 44) and the mutant proofs.
+Every own check of `make own-checks` but one passed in run 53, and every
+failing case among them failed as it must. `make cts-clocks` failed on the
+same cause as sign-off's skew: at the tree stage the weight loader's port
+registers `wgt_tready`, `complete_q` and `event_load_error` sit on a leaf
+64.4 ps after the mean of the port registers at SS, against the check's
+40 ps (`signoff/pending`). The others were: scan shift through all nine chains of
+the final netlist, the four-state run, both latencies, the idle ratio, the
+views check, the abstract's size and 360 pins against release 1.2's (`make
+lef-match`), the chain rules, the bus plan (`doc/bus_plan.rst`, renewed
+from run 53) and the mutant proofs.
 
 Open items:
 
-- Setup at SS is +3.7 ps, against release 1.2's bar of +15 ps
-  (`signoff/pending`). The ECO repair after routing times the nets that it
-  changes on their global route, which on this layout is 20 to 30 ps
-  optimistic on the worst paths (`runs/release13.rst`, section 4).
+- Port-register skew of `clk` at 56.1 ps against 47 ps, and 64.4 ps at the
+  tree stage against `make cts-clocks`'s 40 ps (`signoff/pending`).
 - Mutant survivors: CLEAR row-address bit 5 (row order free by the
-  specification), a clock gate's test pin (power only), and three with Yosys
-  proofs (`make mutant-proof`, `mutant-proof-square-sum`,
-  `mutant-proof-divider`). The divider's proof assumes a reference-energy
-  bound that it does not derive from the RTL.
+  specification), and three with Yosys proofs (`make mutant-proof`,
+  `mutant-proof-square-sum`, `mutant-proof-divider`). The divider's proof
+  assumes a reference-energy bound that it does not derive from the RTL.
+- The testbench cannot show metastability, so the reset tests check the
+  outcome at every phase of the other clock, and on release 1.3's RTL the
+  fabric-reset test passes. A read of the held half while the core is in
+  reset is not tested.
 - The four-state netlist run counts `scan_out` apart (chain-end flops
   without reset).
 - The routed SRAM arrivals are reported against their windows and are not
-  a bar. In run 44 all 24 lie inside them at SS and FF (`make
-  sram-windows`). The Liberty views carry no OCV derate.
-- `bash .ci/run` passed 8 of 8 steps on clean checkouts with an empty home
-  folder, in 13 min 56 s at `22c6948` and in 15 min 17 s at `59b44de`.
+  a bar (`make sram-windows`). The Liberty views carry no OCV derate.
+- CI_LINE
 
 ## Releases
 
 | Release | Commit | Run | Verdict | Build |
 |---|---|---|---|---|
+| 1.4 candidate | not released | 53, 55 | not signed off: port-register skew open | `make signoff` at `a14aa9d` or later |
 | 1.3 | `59b44de` | 44, 50 | SIGNOFF PASS; setup at SS below the +15 ps bar | `make signoff` at `59b44de` |
 | 1.2 | `50e49cc` | 36, 40 | SIGNOFF PASS, both configurations | `make signoff` at `50e49cc`: release 1.1, then the ECO on its database in `build/mottramite_evm_eco1/` |
 | 1.1 | `ce37aea` | 30 | SIGNOFF PASS | `make signoff` at `ce37aea` |
