@@ -130,6 +130,7 @@ run 53.
 +-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
 | Latency, last antenna sample at the port to its error term in the RB sum: 13 cycles in netlist simulation of run 53, bound 14                                                     |
 +-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
+
 Synthesis keeps the odd bits of each lane's operand sample as the Booth sign
 registers ``negate_i_first`` and ``negate_q_first``, so row 5 names three
 registers for the 24 bits of each lane. The register slice of row 2 stands in
@@ -169,6 +170,7 @@ table gives the weight stream in run 53.
 +-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
 | Latency: not measured in netlist simulation. The specification gives no bound.                                                                                                      |
 +-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
+
 The port register of row 2 stands at most 15.2 um west of its pins, and its
 farthest input lies 17.5 um from its pin. The pairing registers of row 3 are
 spread along the lane columns near the banks, so row 3 is the longest
@@ -219,6 +221,7 @@ error unit. The following table gives the reference bus in run 53.
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
 | Latency: not measured in netlist simulation. The specification gives no bound.                                                                                                |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
+
 The register slice of row 2 stands at the east edge beside its pins. The
 staging unit's record registers stand in the back end next to the buffer, and
 its hand-off registers stand there too (x = 293.8 um and east), so the
@@ -261,6 +264,7 @@ address in rows 1 and 2 and the data in rows 3 to 5.
 +-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
 | Latency, weight bank address to lane operand: 3 cycles in netlist simulation of run 53, bound 4                                                                                     |
 +-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
+
 The weight address register stands in lane 3's column and not in the input
 region of the floorplan, so its farthest loads are lane 0's banks. Its
 fan-out to 16 banks carries the most repeaters per bit of this plan, 16.4 a
@@ -316,6 +320,7 @@ gives these paths in run 53. Rows 1, 7 and 9 are sources.
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
 | Latency: part of the sample to RB sum figure of the observation stream.                                                                                                        |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
+
 Rows 2 to 4 and 6 are loaded through arithmetic, so their wire columns count
 only the wire up to the first gate (section 2). The equalizer registers of
 rows 2 and 3 stand in the lane 2 and lane 3 columns, west of the back end. The
@@ -356,6 +361,7 @@ the read path in run 53.
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
 | Latency: not measured in netlist simulation. The specification gives no bound.                                                                                                |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
+
 Row 3 is the crossing, on which the word is held stable as qualified data.
 
 9 Updating the tables
