@@ -62,8 +62,8 @@ The port-register skew of `clk` misses its bar by 9.1 ps at SS: the register
 `u_wgt_load.event_load_error`, which takes `wgt_tlast` from its port, is
 clocked 56.1 ps after the mean of the port registers. It stands in
 `signoff/pending` (`runs/release14.rst`, section 4). Release 1.3 (`59b44de`)
-remains the last signed-off release, with the faults of the interface
-document's pairing and reset rules that this commit mends.
+remains the last signed-off release. It still has the three faults of
+symbol pairing and reset sampling that this commit mends.
 
 Every own check of `make own-checks` but one passed in run 53, and every
 failing case among them failed as it must. `make cts-clocks` failed on the
