@@ -515,7 +515,7 @@ the covering test or run.
      - ``make sram-windows``, setup and hold in sign-off, run 44
    * - R56
      - ARM in effect, observation first beat of a DMRS symbol A at cycle 0
-       and its reference first beat at cycle 1, within the 15 beats by which
+       and its reference first beat at cycle 1, within the 14 beats by which
        the reference may follow. A's observation was dropped while arming
        waited for a reference first beat, and B's observation was paired
        with A's reference without an error. With the same lag every restart

@@ -124,7 +124,7 @@ Bits                          Meaning
 ============================  ===============================================
 
 The reference leads the observation. Reference beat k must arrive no later
-than observation beat 16k+15 (antenna 15 of subcarrier k), or the observation
+than observation beat 16k+14 (antenna 14 of subcarrier k), or the observation
 stream stalls until it does. The nominal lead is 64 ``clk`` cycles (four
 subcarriers) ahead of antenna 0 of the same subcarrier. The reference buffer
 holds 8 beats, and a two-entry register slice at the port holds two more.
@@ -309,6 +309,8 @@ reset, empty it. ``haddr[1:0]`` is ignored in the grid window.
 
 The slave takes the core to be in reset from the second ``hclk`` edge after
 ``rst_n`` falls to the fourth ``hclk`` edge after ``rst_n`` rises (section 9).
+A fabric reset clears this view, which follows ``rst_n`` again two ``hclk``
+edges after the fabric reset ends.
 A read of the held half is answered from the holding register, also in that
 window. Any other grid read whose address phase falls in it takes one wait
 state and then the ERROR response, and a grid read that is still waiting at
@@ -413,7 +415,7 @@ that beat (section 3).
 
 The rule pairs each symbol with its own reference at every offset that
 section 4 allows, from a reference 10 subcarriers ahead (buffer and slice
-full) to one that follows by 15 observation beats. The specification, section
+full) to one that follows by 14 observation beats. The specification, section
 7.1, derives the bound of 168.
 
 Sums are added only from the first DMRS symbol after arming: a data symbol

@@ -325,8 +325,8 @@ again. In ARM_REFERENCE a first beat is discarded while the stream flag shows
 a reference symbol whose first beat was discarded. The bound of 168 lies
 between the largest lead that the buffer and the port slice allow (10
 subcarriers, 160 observation beats) and the smallest count behind a first
-beat of the symbol before (192 beats of a one-RB symbol less the 15 by which
-the reference may follow and the first beat itself, 176).
+beat of the symbol before (192 beats of a one-RB symbol less the 14 by which
+the reference may follow and the first beat itself, 177).
 
 After an error the pairing follows section 7.2 of the interface document and
 uses no count, because a reference source that was held by a full buffer can
