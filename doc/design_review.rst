@@ -538,9 +538,8 @@ the covering test or run.
        than the rest of the faulty symbol.
      - Serious
      - After an error the buffer pops the faulty symbol's remaining
-       reference beats, found by count (including its first beat when
-       subcarrier 0 has not paired), and keeps later symbols. The next
-       observation first beat pairs with the next reference first beat,
+       reference beats and keeps later symbols (R60 gives how that symbol
+       is found). The next observation first beat pairs with what follows,
        whenever either arrives.
      - ``test=small``
    * - R58
@@ -555,3 +554,33 @@ the covering test or run.
        ``evm_sync`` of the sampling clock. A fetch sends its request only
        while the slave's synchronized view shows the core out of reset.
      - ``test=core_reset``, ``test=host_reset``
+   * - R59
+     - Two-RB symbols at the nominal lead on schedules, D0 X1 X2 X3 D4. X1
+       waited 186 cycles for D0's gains, DISARM took effect at X1's end and
+       ARM was written at once. While disarmed the reference caught up with
+       its schedule, so X3's observation first beat came 251 beats after
+       X3's reference first beat reached the head. The 168-beat bound took
+       it as stale and paired X3 with D4's reference, and every later
+       symbol set ALIGN_ERROR. After a core reset in mid-slot the last
+       observation symbol waited for a reference first beat that never
+       came, and DISARM could not complete.
+     - Serious
+     - The buffer counts the distance from the observation input to its
+       head in every state, zeroed by each good pair, and arming judges
+       the first beat by it while it is known: from a good pair or a core
+       reset until the observation source idles. The 168-beat count stays
+       for sources on their schedules.
+     - ``test=arming``, ``test=core_reset``
+   * - R60
+     - One-RB symbols, beat 0 of X2's reference without its first flag, or
+       beat k (1 to 10) with one. The recovery chose the faulty symbol's
+       reference by whether subcarrier 0 had paired and ended it at a first
+       flag, so it discarded D3's reference in the first case and stopped at
+       beat k in the second, and every later symbol slipped. A reference
+       symbol without its first flag after an observation framing error was
+       discarded whole.
+     - Minor
+     - The recovery starts at the failed pair's reference beat, which is at
+       the head, and discards up to and including the next last beat, or up
+       to a first beat other than the first one discarded.
+     - ``test=small``

@@ -182,7 +182,9 @@ which the interface document states:
 * after ARM, and after an alignment error, each observation symbol is
   paired with its own reference symbol at every offset that the interface
   allows, so a reference that follows its observation by up to 14 beats no
-  longer loses the first symbol or slips by one (sections 7.1 and 7.2);
+  longer loses the first symbol or slips by one, and an ARM after the
+  observation source fell behind in a gain wait, or after a core reset in a
+  run, pairs each symbol with its own reference (sections 7.1 and 7.2);
 * a SWAP while arming takes effect at once only while the reference stream
   is inside a symbol whose first beat was discarded;
 * the slave counts the core as in reset from the second ``hclk`` edge after

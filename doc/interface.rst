@@ -389,34 +389,64 @@ CONFIG as it is.
 
 After ARM the reference side discards beats up to the next reference first
 beat and stores the symbol from there. The observation side discards beats up
-to the next observation first beat, which is handled as the following table
-gives. The first symbol that is processed is paired with its own reference
+to the next observation first beat, which is handled as the following tables
+give. The first symbol that is processed is paired with its own reference
 symbol, and the subcarriers of both streams are then paired in order.
+
+The block counts the distance d in observation beats from the next
+observation beat to the reference beat at the buffer head, or to the next
+reference beat while the buffer is empty. The count runs in every state,
+also while beats are discarded, and every pair without error sets it to
+zero. It is known from such a pair or from a core reset until a cycle in
+which the observation input is ready and no observation beat is offered.
+While d is known, the observation first beat is handled as given below.
 
 =====================================================  ==============================================
 Reference side at the observation first beat           Observation symbol
 =====================================================  ==============================================
-A reference first beat is at the buffer head, and      Paired with the stored reference symbol
-fewer than 168 observation beats were discarded since
-it reached the head
-A reference first beat is at the buffer head, and 168  Paired with the next reference first beat. The
-or more observation beats were discarded since         stored reference beats are discarded
-No reference first beat stored, and the reference      Paired with the next reference first beat
-stream is between symbols
+A reference first beat is at the buffer head, or none  Discarded, and the next observation first
+is stored and the reference stream is between          beat is handled by these tables
+symbols, and d is above 23
+A reference first beat is at the buffer head, and d    Paired with the stored reference symbol
+is from -168 to 23
+A reference first beat is at the buffer head, and d    Paired with the next reference first beat. The
+is below -168                                          stored reference beats are discarded
+No reference first beat stored, the reference stream   Paired with the next reference first beat
+is between symbols, and d is at most 23
 No reference first beat stored, and the reference      Discarded, and the next observation first
-stream is inside a symbol whose first beat was         beat is handled by this table
+stream is inside a symbol whose first beat was         beat is handled by these tables
 discarded
 =====================================================  ==============================================
 
-After a core reset the reference stream counts as inside a symbol until its
-first last beat. An observation symbol that is paired with the next reference
-first beat is processed at once, and its antenna 15 of subcarrier 0 waits for
-that beat (section 3).
+While d is not known, the count n of observation beats discarded since the
+reference first beat reached the buffer head decides instead, as given below.
 
-The rule pairs each symbol with its own reference at every offset that
+=====================================================  ==============================================
+Reference side at the observation first beat           Observation symbol
+=====================================================  ==============================================
+A reference first beat is at the buffer head, and n    Paired with the stored reference symbol
+is below 168
+A reference first beat is at the buffer head, and n    Paired with the next reference first beat. The
+is 168 or more                                         stored reference beats are discarded
+No reference first beat stored, and the reference      Paired with the next reference first beat
+stream is between symbols
+No reference first beat stored, and the reference      Discarded, and the next observation first
+stream is inside a symbol whose first beat was         beat is handled by these tables
+discarded
+=====================================================  ==============================================
+
+After a core reset d starts at zero, and the reference stream counts as
+inside a symbol until its first last beat. An observation symbol that is
+paired with the next reference first beat is processed at once, and its
+antenna 15 of subcarrier 0 waits for that beat (section 3).
+
+Both rules pair each symbol with its own reference at every offset that
 section 4 allows, from a reference 10 subcarriers ahead (buffer and slice
-full) to one that follows by 14 observation beats. The specification, section
-7.1, derives the bound of 168.
+full) to one that follows by 14 observation beats. The distance also covers
+an observation source that fell behind its schedule in the first beat's wait
+for gains (section 3), while the reference, discarded during a disarm, kept
+to its own schedule. After a core reset it covers the offsets that a run
+allows. The specification, section 7.1, derives both windows.
 
 Sums are added only from the first DMRS symbol after arming: a data symbol
 that comes before it is processed but adds nothing.
@@ -428,14 +458,15 @@ Each observation subcarrier is paired with the reference beat at the head of
 the buffer. The pair must agree on the first-beat flag, the last-beat flag,
 and, on a first beat, the DMRS flag. On a mismatch or a framing error the
 block sets ALIGN_ERROR and discards the subcarriers in flight. The faulty
-observation symbol's reference symbol is the one whose first beat was paired
-with its subcarrier 0, or, when the error comes before that pair is checked
-or in it, the next reference first beat at or behind the buffer head. The
-reference side discards beats up to the end of that symbol, keeping the
-beats of later symbols that are already in the buffer, and the observation
-side discards beats up to the next observation first beat. These are then
-paired, whichever arrives first, and the observation symbol is processed at
-once. Sums are added again only from the next DMRS symbol. The pairing
+symbol's reference starts at the reference beat at the buffer head, which is
+the beat of the failed pair, or the next beat to arrive when the buffer is
+empty. The reference side discards from there up to and including the next
+beat with a last flag, or up to the next first beat after the first discarded
+beat if that comes earlier, keeping the beats of later symbols that are
+already in the buffer. The observation side discards beats up to the next
+observation first beat. These are then paired, whichever arrives first, and
+the observation symbol is processed at once. A reference symbol that lacks
+its first flag therefore fails its own pair and is discarded on its own. Sums are added again only from the next DMRS symbol. The pairing
 therefore never slips by a whole symbol.
 
 7.3 Disarming

@@ -311,29 +311,50 @@ ARM_REFERENCE.
 
 The reference buffer follows the reference stream's framing in every state
 with one flag, set by a first beat and cleared by a last beat, and set by a
-core reset. After ARM and after an error it seeks: it pops entries ahead of
-the next first beat, one a cycle, and into an empty buffer it keeps only a
-first beat. ARM_REFERENCE moves to ARM_OBSERVE when a first beat reaches the
-head. In either state an observation first beat enters the input register and
-starts RUN, and its subcarrier 0 waits until the seek has left a first beat
-at the head.
+core reset. After ARM, and when a stored first beat turns out to be stale, it
+seeks: it pops entries ahead of the next first beat, one a cycle, and into an
+empty buffer it keeps only a first beat. After an error it recovers: it pops
+from the head up to and including the next beat with a last flag, or up to a
+first beat other than the first one popped, one a cycle. ARM_REFERENCE moves
+to ARM_OBSERVE when a first beat reaches the head. In either state an
+observation first beat enters the input register and starts RUN, and its
+subcarrier 0 waits until the seek or the recovery has left a beat at the head.
 
-After ARM the pairing follows the interface document, section 7.1. In
-ARM_OBSERVE the stored first beat is taken while fewer than 168 observation
-beats were discarded there, and otherwise the buffer is emptied and seeks
-again. In ARM_REFERENCE a first beat is discarded while the stream flag shows
-a reference symbol whose first beat was discarded. The bound of 168 lies
-between the largest lead that the buffer and the port slice allow (10
-subcarriers, 160 observation beats) and the smallest count behind a first
-beat of the symbol before (192 beats of a one-RB symbol less the 14 by which
-the reference may follow and the first beat itself, 177).
+The buffer also keeps the distance d of the interface document, section 7.1,
+as a saturating 16-bit count. Each reference beat that is popped, flushed or
+dropped on arrival adds 16, each observation beat taken at the input removes
+1, and every pair without error sets it to 0, because the next observation
+beat is then antenna 0 of the head's subcarrier. A known flag is set by such
+a pair and by a core reset, and cleared by a cycle in which the observation
+input was ready and no beat was offered. Such a cycle shows a source that is
+not behind its schedule, and it also comes whenever a source stops or
+restarts its streams, which breaks the count. The first seven cycles after a
+core reset do not count, because the port slice refills then.
+
+After ARM the pairing follows the interface document, section 7.1. While d
+is known and exact, a symbol's own reference first beat lies at d = 0 and a
+neighbour's at least 192 beats away (a one-RB symbol). After a core reset d
+starts at 0, while the reference beats lost in the buffer and the port slice
+(up to 10 subcarriers in a run) and a reference that follows by up to 14
+beats put the own first beat anywhere from -160 to +14. The window from -168
+to 23 holds all of these with 8 beats to spare, which covers the two cycles by
+which d trails the input, and leaves out every neighbour, which then lies at
++32 or more or at -178 or less.
+
+While d is not known, both sources are on their schedules. In ARM_OBSERVE the
+stored first beat is then taken while fewer than 168 observation beats were
+discarded there, and otherwise the buffer is emptied and seeks again. The
+bound of 168 lies between the largest lead that the buffer and the port slice
+allow (10 subcarriers, 160 observation beats) and the smallest count behind a
+first beat of the symbol before (192 beats of a one-RB symbol less the 14 by
+which the reference may follow and the first beat itself, 177). Under either
+rule, a first beat in ARM_REFERENCE is discarded while the stream flag shows
+a reference symbol whose first beat was discarded.
 
 After an error the pairing follows section 7.2 of the interface document and
-uses no count, because a reference source that was held by a full buffer can
-bring the next symbol's first beat in early. A failed pair pops nothing. A
-flag set when subcarrier 0 of the observation symbol pairs without error
-tells whether the faulty symbol's reference first beat is already gone; if
-it is not, the seek also pops the next first beat that reaches the head.
+uses neither d nor a count, because a reference source that was held by a
+full buffer can bring the next symbol's first beat in early. A failed pair
+pops nothing, so its reference beat is the first one that the recovery pops.
 
 7.2 Weight sets
 ---------------

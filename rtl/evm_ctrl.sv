@@ -40,6 +40,9 @@ module evm_ctrl (
   input  logic        reference_first,
   input  logic        reference_dmrs,
   input  logic        reference_last,
+  input  logic        reference_ahead,
+  input  logic        reference_behind,
+  input  logic        reference_known,
 
   input  logic        loaded,
   input  logic        load_writing,
@@ -62,7 +65,8 @@ module evm_ctrl (
   output logic        gains_valid,
   output logic        reference_store,
   output logic        reference_seek,
-  output logic        reference_skip,
+  output logic        reference_recover,
+  output logic        reference_aligned,
   output logic        reference_flush,
   output logic        reference_pop,
   output logic        read_armed,
@@ -112,9 +116,11 @@ module evm_ctrl (
   assign realign  = beat_valid && (beat_error || (beat_last_antenna && mismatch));
   assign paired   = beat_valid && beat_last_antenna && !beat_error;
 
-  // A failed pair leaves its reference beat to the restart's seek.
-  assign kill          = realign;
-  assign reference_pop = paired && !mismatch;
+  // A failed pair leaves its reference beat to the recovery, which starts
+  // there.
+  assign kill              = realign;
+  assign reference_pop     = paired && !mismatch;
+  assign reference_aligned = reference_pop;
 
   // ---------------------------------------------------------------- commands
 
@@ -180,63 +186,71 @@ module evm_ctrl (
 
   // ---------------------------------------------------------------- choosing the reference symbol
 
-  // After ARM, an observation first beat pairs with a stored reference first
-  // beat unless STALE_BEATS observation beats or more were discarded since
-  // it reached the head, and otherwise with the next reference first beat.
-  // The reference leads by at most 160 beats, and a stored first beat of the
-  // previous symbol has at least 176 discarded beats behind it. A reference
-  // symbol whose first beat was missed takes its observation symbol with it.
+  // After ARM an observation first beat pairs with a stored reference first
+  // beat, or with the next one when the buffer is empty between symbols, and
+  // is discarded when the reference symbol in progress lost its first beat.
+  //
+  // While the buffer's distance to the head is known, it decides: ahead of
+  // its window the head belongs to a later symbol and the beat is
+  // discarded, behind it the head belongs to a symbol already passed and the
+  // beat pairs with the next first beat. The distance counts in every state,
+  // so it also holds when the observation source fell behind its schedule
+  // while the reference caught up with its own.
+  //
+  // Otherwise both sources are on their schedules, the reference leads by at
+  // most 160 beats, and a stored first beat is stale once STALE_BEATS
+  // observation beats were discarded since it reached the head. A stored
+  // first beat of the previous symbol has at least 177 behind it.
   localparam logic [7:0] STALE_BEATS = 8'd168;
 
-  // After an error the faulty symbol's reference is known by count: the one
-  // whose first beat was paired with its subcarrier 0, or else the next
-  // first beat, which the seek then skips. The next observation symbol pairs
-  // with the first beat after it, whenever either arrives.
+  // After an error the faulty symbol's reference runs from the failed pair's
+  // beat at the head to its last beat, and the recovery discards it without
+  // a count. The next observation symbol pairs with what follows, whenever
+  // either arrives.
   logic       candidate;
+  logic       between;
+  logic       ahead;
   logic       stale;
   logic       restart;
   logic       recovering_q;
-  logic       claimed_q;
   logic [7:0] discard_count_q;
   logic       reference_seek_q;
-  logic       reference_skip_q;
+  logic       reference_recover_q;
   logic       reference_flush_q;
 
   assign candidate = reference_valid && reference_first;
-  assign stale     = discard_count_q >= STALE_BEATS;
-  assign observe   = state_q == ARM_OBSERVE
-                  || (state_q == ARM_REFERENCE && (recovering_q || candidate || !reference_in_symbol));
-  assign restart   = state_q == ARM_OBSERVE && enter && stale && !recovering_q;
+  assign between   = !reference_valid && !reference_in_symbol;
+  assign ahead     = reference_known && reference_ahead;
+  assign stale     = reference_known ? reference_behind : discard_count_q >= STALE_BEATS;
+  assign observe   = recovering_q
+                  ? (state_q == ARM_REFERENCE || state_q == ARM_OBSERVE)
+                  : ((state_q == ARM_OBSERVE || (state_q == ARM_REFERENCE && (candidate || between))) && !ahead);
+  assign restart   = (state_q == ARM_OBSERVE || state_q == ARM_REFERENCE) && enter && candidate && stale
+                  && !recovering_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      recovering_q      <= 1'b0;
-      claimed_q         <= 1'b0;
-      discard_count_q   <= '0;
-      reference_seek_q  <= 1'b0;
-      reference_skip_q  <= 1'b0;
-      reference_flush_q <= 1'b0;
+      recovering_q        <= 1'b0;
+      discard_count_q     <= '0;
+      reference_seek_q    <= 1'b0;
+      reference_recover_q <= 1'b0;
+      reference_flush_q   <= 1'b0;
     end else begin
       recovering_q <= realign || (recovering_q && !arm_go);
-      if (enter && position_start) begin
-        claimed_q <= 1'b0;
-      end else if (paired && !mismatch && subcarrier_first) begin
-        claimed_q <= 1'b1;
-      end
       if (state_q != ARM_OBSERVE) begin
         discard_count_q <= '0;
       end else if (discarded && !(&discard_count_q)) begin
         discard_count_q <= discard_count_q + 8'd1;
       end
-      reference_seek_q  <= arm_go || realign || restart;
-      reference_skip_q  <= realign && !claimed_q;
-      reference_flush_q <= restart;
+      reference_seek_q    <= arm_go || restart;
+      reference_recover_q <= realign;
+      reference_flush_q   <= restart;
     end
   end
 
-  assign reference_seek  = reference_seek_q;
-  assign reference_skip  = reference_skip_q;
-  assign reference_flush = reference_flush_q;
+  assign reference_seek    = reference_seek_q;
+  assign reference_recover = reference_recover_q;
+  assign reference_flush   = reference_flush_q;
 
   // ---------------------------------------------------------------- states
 

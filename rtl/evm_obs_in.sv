@@ -21,6 +21,8 @@ module evm_obs_in (
 
   output logic        enter,
   output logic        discarded,
+  output logic        taken,
+  output logic        idle,
   output logic        head_first,
   output logic        head_dmrs,
   output logic        head_last,
@@ -59,21 +61,35 @@ module evm_obs_in (
   assign consume         = head_valid && !(hold && (run || start));
   assign skid_valid_next = head_valid && !consume;
 
-  logic discarded_q;
+  // A cycle in which the input was ready and no beat came shows a source
+  // that is not behind its schedule. The port slice refills in the first
+  // cycles after a reset, which therefore do not count.
+  logic       discarded_q;
+  logic       taken_q;
+  logic [2:0] settle_q;
+  logic       idle_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready_q      <= 1'b0;
       skid_valid_q <= 1'b0;
       discarded_q  <= 1'b0;
+      taken_q      <= 1'b0;
+      settle_q     <= '0;
+      idle_q       <= 1'b0;
     end else begin
       ready_q      <= !skid_valid_next;
       skid_valid_q <= skid_valid_next;
       discarded_q  <= consume && !enter;
+      taken_q      <= consume;
+      settle_q     <= settle_q + 3'(settle_q != 3'd7);
+      idle_q       <= settle_q == 3'd7 && ready_q && !head_valid;
     end
   end
 
   assign discarded = discarded_q;
+  assign taken     = taken_q;
+  assign idle      = idle_q;
 
   always_ff @(posedge clk) begin
     if (!skid_valid_q && skid_valid_next) begin

@@ -16,15 +16,21 @@ module evm_ref_fifo (
 
   input  logic        store,
   input  logic        seek,
-  input  logic        skip,
+  input  logic        recover,
   input  logic        flush,
   input  logic        pop,
+  input  logic        aligned,
+  input  logic        taken,
+  input  logic        idle,
 
   output logic        in_symbol,
   output logic        head_valid,
   output logic        head_first,
   output logic        head_dmrs,
   output logic        head_last,
+  output logic        head_ahead,
+  output logic        head_behind,
+  output logic        head_known,
   output logic [63:0] head_data
 );
 
@@ -56,32 +62,38 @@ module evm_ref_fifo (
 
   // Outside store every beat is taken and dropped, and the buffer stays
   // empty. While seeking, entries ahead of the next first beat are popped one
-  // a cycle, and into an empty buffer only a first beat is kept. A skip pops
-  // one first beat as well.
+  // a cycle, and into an empty buffer only a first beat is kept. A recovery
+  // pops from the head up to and including a last beat, or up to a first
+  // beat other than the first one that it pops.
   logic [2:0]  write_pointer_q;
   logic [2:0]  read_pointer_q;
   logic [3:0]  count_q;
   logic        seek_q;
-  logic        skip_q;
+  logic        recover_q;
+  logic        started_q;
   logic [2:0]  write_pointer_next;
   logic [2:0]  read_pointer_next;
   logic [3:0]  count_next;
   logic        seeking;
-  logic        skipping;
+  logic        recovering;
   logic        stored;
   logic        found;
   logic        seek_pop;
+  logic        recover_pop;
+  logic        recover_done;
   logic        push;
   logic        remove;
   logic [2:0]  head_flags_q;
 
-  assign seeking  = seek_q || seek;
-  assign skipping = skip_q || (seek && skip);
-  assign stored   = count_q != 4'd0 && !flush;
-  assign found    = stored && head_flags_q[0] && !skipping;
-  assign seek_pop = seeking && stored && (!head_flags_q[0] || skipping);
-  assign push     = accept && store && (!seeking || stored || ref_tuser[0]);
-  assign remove   = pop || seek_pop;
+  assign seeking      = seek_q || seek;
+  assign recovering   = recover_q || recover;
+  assign stored       = count_q != 4'd0 && !flush;
+  assign found        = stored && head_flags_q[0];
+  assign seek_pop     = seeking && stored && !head_flags_q[0];
+  assign recover_pop  = recovering && stored && !(started_q && head_flags_q[0]);
+  assign recover_done = recovering && stored && ((started_q && head_flags_q[0]) || head_flags_q[2]);
+  assign push         = accept && store && (!seeking || stored || ref_tuser[0]);
+  assign remove       = pop || seek_pop || recover_pop;
 
   always_comb begin
     if (store && !flush) begin
@@ -102,18 +114,76 @@ module evm_ref_fifo (
       read_pointer_q  <= '0;
       count_q         <= '0;
       seek_q          <= 1'b0;
-      skip_q          <= 1'b0;
+      recover_q       <= 1'b0;
+      started_q       <= 1'b0;
     end else begin
       ready_q         <= count_next != 4'(DEPTH);
       write_pointer_q <= write_pointer_next;
       read_pointer_q  <= read_pointer_next;
       count_q         <= count_next;
       seek_q          <= store && seeking && !found;
-      skip_q          <= store && skipping && !(stored && head_flags_q[0]);
+      recover_q       <= store && recovering && !recover_done;
+      started_q       <= store && recovering && !recover_done && (started_q || recover_pop);
     end
   end
 
   assign ref_tready = ready_q;
+
+  // ---------------------------------------------------------------- head distance
+
+  // Observation beats from the next observation beat to the head's beat, or
+  // with the buffer empty to the next reference beat, in every state. Each
+  // reference beat that leaves the buffer or passes it adds a subcarrier,
+  // each observation beat taken removes a beat, and a good pair sets it to
+  // zero. Arming compares it against a window that holds the distance of a
+  // symbol's own reference first beat and none of a neighbour's.
+  //
+  // The distance is known from a good pair or a core reset until the
+  // observation source idles. A source that idles is on its schedule, and
+  // a source that restarts its streams may then have broken the count.
+  localparam int AHEAD_BEATS  = 23;
+  localparam int BEHIND_BEATS = 168;
+
+  logic signed [15:0] distance_q;
+  logic signed [16:0] distance_sum;
+  logic signed [15:0] distance_next;
+  logic        [3:0]  advanced;
+  logic               head_ahead_q;
+  logic               head_behind_q;
+  logic               head_known_q;
+
+  assign advanced     = ((store && !flush) ? 4'(remove) : count_q) + 4'(accept && !push);
+  assign distance_sum = 17'(distance_q) + 17'($signed({1'b0, advanced, 4'd0})) - 17'($signed({1'b0, taken}));
+
+  always_comb begin
+    if (aligned) begin
+      distance_next = '0;
+    end else if (distance_sum > 17'sd32767) begin
+      distance_next = 16'sd32767;
+    end else if (distance_sum < -17'sd32768) begin
+      distance_next = -16'sd32768;
+    end else begin
+      distance_next = 16'(distance_sum);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      distance_q    <= '0;
+      head_ahead_q  <= 1'b0;
+      head_behind_q <= 1'b0;
+      head_known_q  <= 1'b1;
+    end else begin
+      distance_q    <= distance_next;
+      head_ahead_q  <= distance_next > 16'(AHEAD_BEATS);
+      head_behind_q <= distance_next < -16'(BEHIND_BEATS);
+      head_known_q  <= aligned || (head_known_q && !idle);
+    end
+  end
+
+  assign head_ahead  = head_ahead_q;
+  assign head_behind = head_behind_q;
+  assign head_known  = head_known_q;
 
   // ---------------------------------------------------------------- entries
 
@@ -162,7 +232,7 @@ module evm_ref_fifo (
   end
 
   assign head_entry = entries[read_pointer_q];
-  assign head_valid = count_q != 4'd0 && !(seeking && (!head_flags_q[0] || skipping));
+  assign head_valid = count_q != 4'd0 && !(seeking && !head_flags_q[0]) && !recovering;
   assign head_first = head_flags_q[0];
   assign head_dmrs  = head_flags_q[1];
   assign head_last  = head_flags_q[2];

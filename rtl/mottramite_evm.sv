@@ -342,6 +342,8 @@ module mottramite_evm (
   logic         hold;
   logic         kill;
   logic         enter;
+  logic         observation_taken;
+  logic         observation_idle;
   logic         discarded;
   logic         head_first;
   logic         head_dmrs;
@@ -372,7 +374,11 @@ module mottramite_evm (
   // Reference buffer
   logic         reference_store;
   logic         reference_seek;
-  logic         reference_skip;
+  logic         reference_recover;
+  logic         reference_aligned;
+  logic         reference_ahead;
+  logic         reference_behind;
+  logic         reference_known;
   logic         reference_flush;
   logic         reference_pop;
   logic         reference_in_symbol;
@@ -474,29 +480,31 @@ module mottramite_evm (
   );
 
   evm_obs_in u_obs_in (
-    .clk                 (clk),
-    .reset_n             (core_reset_n),
-    .obs_tvalid          (obs_valid),
-    .obs_tready          (obs_ready),
-    .obs_tdata           ({8'd0, obs_sample}),
-    .obs_tlast           (obs_last),
-    .obs_tuser           (obs_flags),
-    .run                 (run),
-    .observe             (observe),
-    .hold                (hold),
-    .position_start      (position_start),
-    .position_symbol_end (position_symbol_end),
-    .enter               (enter),
-    .discarded           (discarded),
-    .head_first          (head_first),
-    .head_dmrs           (head_dmrs),
-    .head_last           (head_last),
-    .beat_valid          (beat_valid),
-    .beat_sample         (beat_sample),
-    .beat_first          (beat_first),
-    .beat_dmrs           (beat_dmrs),
-    .beat_last           (beat_last),
-    .beat_error          (beat_error)
+    .clk                  (clk),
+    .reset_n              (core_reset_n),
+    .obs_tvalid           (obs_valid),
+    .obs_tready           (obs_ready),
+    .obs_tdata            ({8'd0, obs_sample}),
+    .obs_tlast            (obs_last),
+    .obs_tuser            (obs_flags),
+    .run                  (run),
+    .observe              (observe),
+    .hold                 (hold),
+    .position_start       (position_start),
+    .position_symbol_end  (position_symbol_end),
+    .enter                (enter),
+    .discarded            (discarded),
+    .taken                (observation_taken),
+    .idle                 (observation_idle),
+    .head_first           (head_first),
+    .head_dmrs            (head_dmrs),
+    .head_last            (head_last),
+    .beat_valid           (beat_valid),
+    .beat_sample          (beat_sample),
+    .beat_first           (beat_first),
+    .beat_dmrs            (beat_dmrs),
+    .beat_last            (beat_last),
+    .beat_error           (beat_error)
   );
 
   evm_staging u_staging (
@@ -606,25 +614,31 @@ module mottramite_evm (
   end
 
   evm_ref_fifo u_ref_fifo (
-    .clk        (clk),
-    .reset_n    (core_reset_n),
-    .scan_en    (scan_en),
-    .ref_tvalid (ref_valid),
-    .ref_tready (ref_ready),
-    .ref_tdata  (ref_data),
-    .ref_tlast  (ref_last),
-    .ref_tuser  (ref_flags),
-    .store      (reference_store),
-    .seek       (reference_seek),
-    .skip       (reference_skip),
-    .flush      (reference_flush),
-    .pop        (reference_pop),
-    .in_symbol  (reference_in_symbol),
-    .head_valid (reference_valid),
-    .head_first (reference_first),
-    .head_dmrs  (reference_dmrs),
-    .head_last  (reference_last),
-    .head_data  (reference_data)
+    .clk         (clk),
+    .reset_n     (core_reset_n),
+    .scan_en     (scan_en),
+    .ref_tvalid  (ref_valid),
+    .ref_tready  (ref_ready),
+    .ref_tdata   (ref_data),
+    .ref_tlast   (ref_last),
+    .ref_tuser   (ref_flags),
+    .store       (reference_store),
+    .seek        (reference_seek),
+    .recover     (reference_recover),
+    .flush       (reference_flush),
+    .pop         (reference_pop),
+    .aligned     (reference_aligned),
+    .taken       (observation_taken),
+    .idle        (observation_idle),
+    .in_symbol   (reference_in_symbol),
+    .head_valid  (reference_valid),
+    .head_first  (reference_first),
+    .head_dmrs   (reference_dmrs),
+    .head_last   (reference_last),
+    .head_ahead  (reference_ahead),
+    .head_behind (reference_behind),
+    .head_known  (reference_known),
+    .head_data   (reference_data)
   );
 
   evm_ctrl u_ctrl (
@@ -661,6 +675,9 @@ module mottramite_evm (
     .reference_first         (reference_first),
     .reference_dmrs          (reference_dmrs),
     .reference_last          (reference_last),
+    .reference_ahead         (reference_ahead),
+    .reference_behind        (reference_behind),
+    .reference_known         (reference_known),
     .loaded                  (weights_loaded),
     .load_writing            (weight_write_valid),
     .station_set             (station_set),
@@ -680,7 +697,8 @@ module mottramite_evm (
     .gains_valid             (gains_valid),
     .reference_store         (reference_store),
     .reference_seek          (reference_seek),
-    .reference_skip          (reference_skip),
+    .reference_recover       (reference_recover),
+    .reference_aligned       (reference_aligned),
     .reference_flush         (reference_flush),
     .reference_pop           (reference_pop),
     .read_armed              (read_armed),

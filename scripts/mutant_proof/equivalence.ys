@@ -19,7 +19,6 @@ sat -verify -tempinduct -prove trigger 0 \
     -prove gold.u_ctrl.align_error_q gate.u_ctrl.align_error_q \
     -prove gold.u_ctrl.arm_request_q gate.u_ctrl.arm_request_q \
     -prove gold.u_ctrl.clear_request_q gate.u_ctrl.clear_request_q \
-    -prove gold.u_ctrl.claimed_q gate.u_ctrl.claimed_q \
     -prove gold.u_ctrl.clear_start_q gate.u_ctrl.clear_start_q \
     -prove gold.u_ctrl.corr_threshold_q gate.u_ctrl.corr_threshold_q \
     -prove gold.u_ctrl.disarm_request_q gate.u_ctrl.disarm_request_q \
@@ -32,7 +31,7 @@ sat -verify -tempinduct -prove trigger 0 \
     -prove gold.u_ctrl.reference_flush_q gate.u_ctrl.reference_flush_q \
     -prove gold.u_ctrl.recovering_q gate.u_ctrl.recovering_q \
     -prove gold.u_ctrl.reference_seek_q gate.u_ctrl.reference_seek_q \
-    -prove gold.u_ctrl.reference_skip_q gate.u_ctrl.reference_skip_q \
+    -prove gold.u_ctrl.reference_recover_q gate.u_ctrl.reference_recover_q \
     -prove gold.u_ctrl.gains_valid_q gate.u_ctrl.gains_valid_q \
     -prove gold.u_ctrl.state_q gate.u_ctrl.state_q \
     -prove gold.u_ctrl.status_q gate.u_ctrl.status_q \
@@ -46,6 +45,9 @@ sat -verify -tempinduct -prove trigger 0 \
     -prove gold.u_obs_in.beat_sample_q gate.u_obs_in.beat_sample_q \
     -prove gold.u_obs_in.beat_valid_q gate.u_obs_in.beat_valid_q \
     -prove gold.u_obs_in.discarded_q gate.u_obs_in.discarded_q \
+    -prove gold.u_obs_in.idle_q gate.u_obs_in.idle_q \
+    -prove gold.u_obs_in.settle_q gate.u_obs_in.settle_q \
+    -prove gold.u_obs_in.taken_q gate.u_obs_in.taken_q \
     -prove gold.u_obs_in.ready_q gate.u_obs_in.ready_q \
     -prove gold.u_obs_in.skid_flags_q gate.u_obs_in.skid_flags_q \
     -prove gold.u_obs_in.skid_sample_q gate.u_obs_in.skid_sample_q \
