@@ -426,6 +426,8 @@ module mottramite_evm_tb;
     int obs_hold_beat;
     int obs_hold_cycles;
     longint due_start;
+    bit ref_first_missing;
+    int ref_stray_first;
   } send_options_t;
 
   int symbol_serial;
@@ -822,6 +824,8 @@ module mottramite_evm_tb;
       options.obs_hold_beat = -1;
       options.obs_hold_cycles = 0;
       options.due_start = -1;
+      options.ref_first_missing = 0;
+      options.ref_stray_first = -1;
       return options;
     endfunction
 
@@ -835,7 +839,8 @@ module mottramite_evm_tb;
     // Reference beat k waits for observation beat 16k - 16 ref_lead + ref_lag to be taken. With
     // due_start, both streams follow a schedule in cycles instead: observation beat i is offered from
     // cycle due_start + i and reference beat k from 16k - 16 ref_lead cycles later than due_start, each
-    // as soon as the ready allows once it is due.
+    // as soon as the ready allows once it is due. ref_first_missing drops the first-beat flag of
+    // reference beat 0, and ref_stray_first sets the first-beat and DMRS flags on one later beat.
     function int send_symbol(evm_symbol sym, send_options_t options);
       int id;
       int subcarriers;
@@ -855,6 +860,8 @@ module mottramite_evm_tb;
         beat.data = {64'h0, sym.references[subcarrier]};
         beat.first = subcarrier == 0;
         beat.user = {beat.first ? sym.dmrs : 1'($urandom), beat.first};
+        if (beat.first && options.ref_first_missing) beat.user[0] = 1'b0;
+        if (subcarrier == options.ref_stray_first) beat.user = 2'b11;
         beat.last = subcarrier == subcarriers - 1;
         beat.gap = random_gap(options.ref_gap_percent, options.gap_max);
         if (subcarrier == options.ref_hold_subcarrier) beat.gap = options.ref_hold_cycles;
@@ -1805,12 +1812,6 @@ module mottramite_evm_tb;
                        int lasts[$], int resource_blocks, string what);
       int firsts[$];
       longint start;
-      evm_reference candidate;
-      evm_reference best;
-      int best_count;
-      int count;
-      bit matched;
-      bit [31:0] value;
 
       firsts.delete();
       foreach (ids[index]) begin
@@ -1822,6 +1823,19 @@ module mottramite_evm_tb;
           break;
         end
       end
+      expect_session(list, firsts, lasts, base, resource_blocks, what);
+    endtask
+
+    // The grids must match the session from one of the allowed first symbols to one of the allowed
+    // last symbols exactly, and no alignment error may be set.
+    task expect_session(evm_symbol list[$], int firsts[$], int lasts[$], evm_reference base, int resource_blocks,
+                        string what);
+      evm_reference candidate;
+      evm_reference best;
+      int best_count;
+      int count;
+      bit matched;
+      bit [31:0] value;
 
       read_grids(resource_blocks);
       matched = 0;
@@ -1853,6 +1867,19 @@ module mottramite_evm_tb;
       clear_events();
     endtask
 
+    // After a re-arm the first symbol processed is at the earliest the first whose observation first
+    // beat follows ARM, and at the latest the first whose two first beats both follow it. ARM lands
+    // between arm_from and arm_to.
+    task rearm_firsts(input int ids[$], input longint arm_from, input longint arm_to, output int firsts[$]);
+      firsts.delete();
+      foreach (ids[index]) begin
+        if (!obs_first_cycle.exists(ids[index]) || obs_first_cycle[ids[index]] < arm_from) continue;
+        firsts.push_back(index);
+        if (obs_first_cycle[ids[index]] > arm_to && ref_first_cycle.exists(ids[index]) && ref_first_cycle[ids[index]] > arm_to) break;
+      end
+      if (firsts.size() == 0) fail("no observation first beat came after ARM");
+    endtask
+
     // Symbols stream continuously with the reference four subcarriers ahead. ARM and DISARM land at
     // times that the bench only knows to within the command crossing, so every start and end symbol
     // that the landing window allows is tried, and the grids must match one of them exactly.
@@ -1874,6 +1901,10 @@ module mottramite_evm_tb;
       longint arm_to;
       send_options_t options;
       bit dmrs_pattern[12];
+      bit rearm_pattern[10];
+      int firsts[$];
+      longint dues[$];
+      longint backlog;
 
       start_block();
       clear_grids("arming clear");
@@ -2042,6 +2073,69 @@ module mottramite_evm_tb;
         else what = $sformatf("reference lag %0d, ARM at point %0d", lag, points[iteration]);
         expect_arming(list, ids, base, arm_from, arm_to, lasts, 1, what);
       end
+
+      // Re-arming with the observation behind its schedule. Both sources follow cycle schedules at the
+      // nominal lead, so each wait for DMRS gains sets the observation back while the reference source
+      // stays on time. DISARM lands in the symbol after the last wait, and ARM follows DISARMED at once.
+      // The first symbol processed must pair with its own reference, with no alignment error, sums
+      // resume at the next DMRS symbol, and the last DISARM completes.
+      //   0: 2 RB, symbols D X X X D X D X D X, one wait, disarm in symbol 1
+      //   1: 2 RB, symbols D X D X X D X D X X, two waits, disarm in symbol 3
+      //   2: 1 RB, symbols D X X D X D X D X X, one wait, disarm in symbol 1
+      //   3: 1 RB, symbols as 1, two waits, disarm in symbol 3
+      for (int variant = 0; variant < 4; variant++) begin
+        what = $sformatf("re-arm %0d", variant);
+        resource_blocks = variant < 2 ? 2 : 1;
+        case (variant)
+          0: rearm_pattern = '{1, 0, 0, 0, 1, 0, 1, 0, 1, 0};
+          2: rearm_pattern = '{1, 0, 0, 1, 0, 1, 0, 1, 0, 0};
+          default: rearm_pattern = '{1, 0, 1, 0, 0, 1, 0, 1, 0, 0};
+        endcase
+        target = variant % 2 == 0 ? 1 : 3;
+        clear_grids(what);
+        clear_events();
+        arm(1, 1, 1);
+        list.delete();
+        ids.delete();
+        starts.delete();
+        dues.delete();
+        options = plain_options();
+        options.ref_lead = 4;
+        options.due_start = cycle + 100;
+        for (int index = 0; index < 10; index++) begin
+          list.push_back(stimulus.channel_symbol(resource_blocks, rearm_pattern[index]));
+          starts.push_back(obs_enqueued);
+          dues.push_back(options.due_start);
+          ids.push_back(send_symbol(list[index], options));
+          options.due_start += list[index].subcarriers() * ANTENNAS;
+        end
+
+        // the observation must lag its schedule by about one wait for gains per wait
+        wait_obs_count(starts[target] + ANTENNAS);
+        backlog = cycle - dues[target] - ANTENNAS;
+        check(backlog > 150 * (1 + variant % 2), $sformatf("%s: observation only %0d cycles behind its schedule", what, backlog));
+        command(CTRL_DISARM);
+        wait_event(EVENT_DISARMED, what);
+        arm_from = cycle;
+        command(CTRL_ARM);
+        wait_status(STATUS_ARMED, 1, what);
+        arm_to = cycle;
+        for (int index = 0; index <= target; index++) model.symbol(list[index]);
+        model.disarm();
+        model.events[EVENT_DISARMED] = 0;
+        base = model.copy();
+
+        wait_streams_drained(20000);
+        disarm(what);
+        check(obs_first_cycle[ids[target + 1]] < arm_from, $sformatf("%s: symbol %0d started after ARM", what, target + 1));
+        $display("%s: %0d cycles behind, ARM from cycle %0d to %0d, observation first beats %0d and %0d, reference first beat %0d",
+                 what, backlog, arm_from, arm_to, obs_first_cycle[ids[target + 1]], obs_first_cycle[ids[target + 2]],
+                 ref_first_cycle[ids[target + 2]]);
+        rearm_firsts(ids, arm_from, arm_to, firsts);
+        lasts.delete();
+        lasts.push_back(9);
+        expect_session(list, firsts, lasts, base, resource_blocks, what);
+      end
     endtask
 
     // ---------------------------------------------------------------- test: gaps
@@ -2175,6 +2269,7 @@ module mottramite_evm_tb;
       longint start;
       int ids[$];
       string what;
+      int stray_beats[5];
 
       start_block();
       prepare_session(1, "small session");
@@ -2455,6 +2550,59 @@ module mottramite_evm_tb;
       disarm("small last disarm");
       check_events(DATAPATH_EVENTS, "two-half reads");
       check_grids(4, "two-half reads");
+
+      // Reference framing faults among 1 RB symbols D0 X1 X2 D3 X4 D5 X6 D7 X8 on cycle schedules at the
+      // nominal lead. The restart discards the faulty reference symbol up to its last beat and keeps
+      // the beats of the next one, so D3 pairs with its own reference and sums resume after it. D3 and
+      // any symbol after an error are scheduled 300 cycles late, so that each error is read and cleared
+      // before the next pair is checked.
+      //   0: no first flag on beat 0 of the reference of X2
+      //   1 to 3: a first flag on beat 1, 5 or 10 of the reference of X2
+      //   4: a first flag on antenna 5 of subcarrier 1 of the observation of X1, and no first flag on
+      //      beat 0 of the reference of X2, which gives an error of its own
+      stray_beats = '{-1, 1, 5, 10, -1};
+      for (int variant = 0; variant < 5; variant++) begin
+        what = $sformatf("reference fault %0d", variant);
+        clear_grids(what);
+        clear_events();
+        arm(1, 1, 1);
+        list.delete();
+        list.push_back(stimulus.channel_symbol(1, 1));
+        list.push_back(stimulus.channel_symbol(1, 0));
+        list.push_back(stimulus.channel_symbol(1, 0));
+        list.push_back(stimulus.channel_symbol(1, 1));
+        list.push_back(stimulus.channel_symbol(1, 0));
+        list.push_back(stimulus.channel_symbol(1, 1));
+        list.push_back(stimulus.channel_symbol(1, 0));
+        list.push_back(stimulus.channel_symbol(1, 1));
+        list.push_back(stimulus.channel_symbol(1, 0));
+        options = plain_options();
+        options.ref_lead = 4;
+        options.due_start = cycle + 100;
+        foreach (list[index]) begin
+          options.ref_first_missing = index == 2 && (variant == 0 || variant == 4);
+          options.ref_stray_first = index == 2 ? stray_beats[variant] : -1;
+          options.stray_first = index == 1 && variant == 4 ? ANTENNAS + 5 : -1;
+          if (index == 3 || (index == 2 && variant == 4)) options.due_start += 300;
+          void'(send_symbol(list[index], options));
+          options.due_start += list[index].subcarriers() * ANTENNAS;
+        end
+        model.symbol(list[0]);
+        if (variant < 4) model.symbol(list[1]);
+        model.align_error();
+        for (int index = 3; index < 9; index++) model.symbol(list[index]);
+
+        wait_event(EVENT_ALIGN_ERROR, what);
+        if (variant == 4) wait_event(EVENT_ALIGN_ERROR, $sformatf("%s, reference of X2", what));
+        model.events[EVENT_ALIGN_ERROR] = 0;
+        wait_streams_drained(20000);
+        command(CTRL_DISARM);
+        wait_event(EVENT_DISARMED, what, 2000);
+        model.disarm();
+        model.events[EVENT_DISARMED] = 0;
+        check_events(DATAPATH_EVENTS, what);
+        check_grids(1, what);
+      end
     endtask
 
     // ---------------------------------------------------------------- test: wide
@@ -3015,6 +3163,17 @@ module mottramite_evm_tb;
       longint accepted;
       bit [31:0] status;
       bit [31:0] value;
+      int ids[$];
+      longint starts[$];
+      int firsts[$];
+      int lasts[$];
+      send_options_t options;
+      evm_reference base;
+      longint arm_from;
+      longint arm_to;
+      bit backlog_pattern[9];
+      longint due;
+      longint backlog;
 
       fill_diagonal(SET_B);
       start_block();
@@ -3154,6 +3313,49 @@ module mottramite_evm_tb;
 
       core_reset_phases();
       random_resets(4);
+
+      // Core reset in the second RB of X1 among 2 RB symbols D0 X1 X2 D3 X4 D5 X6 D7 X8 on cycle
+      // schedules at the nominal lead, while X1 runs behind its schedule after the wait for the gains of
+      // D0. Both sources hold their beats through the reset and ARM follows at once. The first symbol
+      // processed pairs with its own reference, sums resume at the next DMRS symbol, and DISARM
+      // completes. Both weight sets hold SET_A, because the reset makes set 0 active.
+      load_set(SET_A);
+      backlog_pattern = '{1, 0, 0, 1, 0, 1, 0, 1, 0};
+      clear_grids("reset with a backlog");
+      clear_events();
+      arm(1, 1, 1);
+      list.delete();
+      ids.delete();
+      starts.delete();
+      options = plain_options();
+      options.ref_lead = 4;
+      options.due_start = cycle + 100;
+      for (int index = 0; index < 9; index++) begin
+        list.push_back(stimulus.channel_symbol(2, backlog_pattern[index]));
+        starts.push_back(obs_enqueued);
+        if (index == 1) due = options.due_start;
+        ids.push_back(send_symbol(list[index], options));
+        options.due_start += list[index].subcarriers() * ANTENNAS;
+      end
+      wait_obs_count(starts[1] + (SUBCARRIERS_PER_RB + 6) * ANTENNAS);
+      backlog = cycle - due - (SUBCARRIERS_PER_RB + 6) * ANTENNAS;
+      check(backlog > 150, $sformatf("reset with a backlog: observation only %0d cycles behind its schedule", backlog));
+      core_reset_pulse();
+      model.symbol(list[0]);
+      model.symbol(list[1].head(1));
+      model.reset_core();
+      base = model.copy();
+      arm_from = cycle;
+      arm(1, 1, 1);
+      arm_to = cycle;
+      wait_streams_drained(20000);
+      disarm("reset with a backlog");
+      $display("reset with a backlog: %0d cycles behind, ARM from cycle %0d to %0d, observation first beats %0d, %0d and %0d",
+               backlog, arm_from, arm_to, obs_first_cycle[ids[2]], obs_first_cycle[ids[3]], obs_first_cycle[ids[4]]);
+      rearm_firsts(ids, arm_from, arm_to, firsts);
+      lasts.delete();
+      lasts.push_back(8);
+      expect_session(list, firsts, lasts, base, 2, "reset with a backlog");
     endtask
 
     // ---------------------------------------------------------------- test: host reset
