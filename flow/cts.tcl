@@ -461,14 +461,14 @@ foreach entry $sram_pins {
 
 # Nets of a clock's tree that may take a column tap: reached from the root
 # through buffers and driving no register, so that no leaf gets the load,
-# and not driven by another SRAM column.
+# and not driven by another SRAM column or port register leaf.
 proc tap_nets {root} {
   set nets {}
   set pending [list $root]
   while {[llength $pending]} {
     set pending [lassign $pending current]
     set driver [driver_of $current]
-    if {$driver ne "" && [string match clkbuf_sram_* [$driver getName]]} {
+    if {$driver ne "" && [regexp {^clkbuf_(sram|port)_} [$driver getName]]} {
       continue
     }
     if {![drives_registers $current]} {
@@ -1031,6 +1031,261 @@ dict for {group entries} $groups {
 }
 detailed_placement
 puts "Reset synchronizer registers on leaves of their own: $earlier"
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- leaf slew
+
+# The tree builder sizes a leaf buffer for its cluster, not for the wire that
+# the outlier moves leave on it. A leaf whose registers see more than 58 ps of
+# clock slew at SS, about 48 ps at TT, therefore gets the next larger buffer
+# of the tree's list. This comes before the port registers are judged,
+# because it moves their arrival.
+set leaf_buffers $::env(CTS_BUFFERS)
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![llength [leaf_sinks $net]]} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set index [lsearch -exact $leaf_buffers [[$driver getMaster] getName]]
+  if {$index < 0 || $index == [llength $leaf_buffers] - 1} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [leaf_sinks $net] {
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$worst > 58.0} {
+    set larger [lindex $leaf_buffers [expr {$index + 1}]]
+    puts [format "Leaf %s: %.1f ps of clock slew at SS, %s becomes %s" [$net getName] $worst [$driver getName] $larger]
+    $driver swapMaster [[ord::get_db] findMaster $larger]
+    incr upsized
+  }
+}
+if {$upsized} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "Leaf buffers upsized for clock slew: $upsized"
+
+# ---------------------------------------------------------------- port registers off the mean
+
+# A leaf can still hold registers on port paths far from the mean arrival
+# of its clock's port registers, when its trunk reaches it late over a long
+# wire. Every port register more than 20 ps from that mean at SS leaves its
+# leaf, and those of one leaf get a leaf buffer of their own, tapped from
+# the net of the same branch whose arrival puts them on the mean.
+#
+# The registers on port paths are found as sign-off finds them. scan_en is
+# left out, because the flow SDC leaves it free and it reaches every scan
+# flip-flop, while sign-off holds it at 0.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne "scan_en"} {
+    lappend data_inputs $port
+  }
+}
+set port_registers {}
+foreach path [find_timing_paths -from $data_inputs -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {![get_property $pin is_port]} {
+    dict set port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+  }
+}
+foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path startpoint]
+  if {![get_property $pin is_port]} {
+    dict set port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+  }
+}
+
+# Connects the tap buffer of a port register leaf to the net that puts the
+# registers' mean arrival nearest the target. A tap is predicted from the
+# arrival at its pin nearest the leaf buffer, its wire at 0.25 ps a micron
+# and the delay of the two buffers as measured at the tap before. Taps more
+# than 80 um away are left out, five are measured at most, and the best is
+# kept. Unlike an SRAM column, a register may arrive early as well as late.
+proc tap_registers {tap_buffer pins root leaf_x leaf_y target} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set candidates {}
+  foreach net [tap_nets $root] {
+    set driver [driver_of $net]
+    if {$driver eq "" || $driver eq $tap_buffer} {
+      continue
+    }
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found || [$iterm getInst] eq $tap_buffer} {
+        continue
+      }
+      set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $iterm $distance $x $y]
+      }
+    }
+    if {$nearest ne "" && [lindex $nearest 1] <= 80.0} {
+      lassign $nearest iterm distance x y
+      set arrival [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend candidates [list $net $arrival $distance $x $y]
+    }
+  }
+
+  # Tap buffer, wire and leaf buffer, about 80 ps at SS
+  set stage 80.0
+  set measured {}
+  for {set attempt 0} {$attempt < 5} {incr attempt} {
+    set best ""
+    set best_error 0
+    foreach candidate $candidates {
+      lassign $candidate net arrival distance
+      set error [expr {abs($arrival + $stage + 0.25 * $distance - $target)}]
+      if {![dict exists $measured $candidate] && ($best eq "" || $error < $best_error)} {
+        set best $candidate
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best net arrival distance x y
+    connect_tap $tap_buffer $net $x $y
+    estimate_parasitics -placement
+    set result [mean [lmap pin $pins {pin_arrival $pin}]]
+    dict set measured $best $result
+    set stage [expr {$result - $arrival - 0.25 * $distance}]
+    if {abs($result - $target) <= 5.0} {
+      break
+    }
+  }
+
+  set best ""
+  dict for {candidate result} $measured {
+    if {$best eq "" || abs($result - $target) < abs([dict get $measured $best] - $target)} {
+      set best $candidate
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  lassign $best net arrival distance x y
+  if {[[$tap_buffer findITerm A] getNet] ne $net} {
+    connect_tap $tap_buffer $net $x $y
+    estimate_parasitics -placement
+  }
+  return $net
+}
+
+proc mean_offset {arrivals mean} {
+  return [expr {max($mean - [tcl::mathfunc::min {*}$arrivals], [tcl::mathfunc::max {*}$arrivals] - $mean)}]
+}
+
+set port_tap_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+set port_leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
+set port_moved 0
+set port_leaves 0
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set arrivals {}
+  foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock] && [dict exists $port_registers [$inst getName]]} {
+      dict set arrivals [$inst getName] [get_property $pin arrival_max_rise]
+    }
+  }
+  if {![dict size $arrivals]} {
+    continue
+  }
+  set clock_mean [mean [dict values $arrivals]]
+  puts [format "Port registers of %s: %d, mean clock arrival %.1f ps" $clock_name [dict size $arrivals] $clock_mean]
+
+  set groups {}
+  dict for {name arrival} $arrivals {
+    if {abs($arrival - $clock_mean) > 20} {
+      set inst [$block findInst $name]
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+  }
+
+  dict for {leaf_name members} $groups {
+    set leaf_net [$block findNet $leaf_name]
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach inst $members {
+      lappend pins [$inst getName]/CLK
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set before [lmap pin $pins {pin_arrival $pin}]
+
+    set leaf_buffer [odb::dbInst_create $block $port_leaf_master clkbuf_port_$port_leaves]
+    set port_net [odb::dbNet_create $block clknet_port_$port_leaves]
+    $port_net setSigType CLOCK
+    $leaf_buffer setLocation [median $xs] [median $ys]
+    $leaf_buffer setPlacementStatus PLACED
+    [$leaf_buffer findITerm Y] connect $port_net
+
+    set tap_buffer [odb::dbInst_create $block $port_tap_master clkbuf_port_tap_$port_leaves]
+    set tap_net [odb::dbNet_create $block clknet_port_tap_$port_leaves]
+    $tap_net setSigType CLOCK
+    [$tap_buffer findITerm Y] connect $tap_net
+    [$leaf_buffer findITerm A] connect $tap_net
+
+    foreach inst $members {
+      set pin [$inst findITerm CLK]
+      $pin disconnect
+      $pin connect $port_net
+    }
+    set tap [tap_registers $tap_buffer $pins [branch_root $leaf_net] [median $xs] [median $ys] $clock_mean]
+    set after [lmap pin $pins {pin_arrival $pin}]
+
+    # No tap within reach, or none better than the old leaf
+    if {$tap eq "" || [mean_offset $after $clock_mean] >= [mean_offset $before $clock_mean]} {
+      foreach inst $members {
+        set pin [$inst findITerm CLK]
+        $pin disconnect
+        $pin connect $leaf_net
+      }
+      odb::dbInst_destroy $tap_buffer
+      odb::dbInst_destroy $leaf_buffer
+      odb::dbNet_destroy $tap_net
+      odb::dbNet_destroy $port_net
+      estimate_parasitics -placement
+      puts [format "Port registers of leaf %s: %d up to %.1f ps off the mean, kept there" \
+        $leaf_name [llength $members] [mean_offset $before $clock_mean]]
+      continue
+    }
+    puts [format "Port registers of leaf %s: %d from %+.1f to %+.1f ps of the mean, now %+.1f to %+.1f ps, tapped from %s" \
+      $leaf_name [llength $members] \
+      [expr {[tcl::mathfunc::min {*}$before] - $clock_mean}] [expr {[tcl::mathfunc::max {*}$before] - $clock_mean}] \
+      [expr {[tcl::mathfunc::min {*}$after] - $clock_mean}] [expr {[tcl::mathfunc::max {*}$after] - $clock_mean}] \
+      [$tap getName]]
+
+    # A leaf left with its dummy loads alone goes, with its buffer.
+    set loads 0
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+        incr loads
+      }
+    }
+    if {!$loads && [string match BUF* [[[driver_of $leaf_net] getMaster] getName]]} {
+      foreach iterm [$leaf_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $leaf_net
+    }
+    incr port_moved [llength $members]
+    incr port_leaves
+  }
+}
+detailed_placement
+puts "Port registers on leaves of their own: $port_moved on $port_leaves leaves"
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- figures
