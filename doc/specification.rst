@@ -548,7 +548,9 @@ cluster whatever its extent, and such a leaf reached across the core with
 20 um from the median of its leaf moves to the leaf of the same branch whose
 median is nearer, a buffer that the builder put on a leaf for a long wire is
 fed from the leaf's parent instead, and each leaf buffer moves to the centre
-of its registers.
+of its registers. A leaf whose registers still spread over more than 60 um
+is split in two, at the middle register, or at the widest gap when it holds
+fewer than four.
 
 The tree builder balances each clock gate's subtree against the register
 tree with delay buffers ahead of the gate. Behind a chain of four delay
@@ -584,6 +586,20 @@ arrives more than 15 ps from the stream port registers' mean changes places
 in its chain with a flip-flop within 60 um that arrives near that mean. The
 reset synchronizers of ``clk``, whose reset comes from a port, get a leaf of
 their own fed one stage higher.
+
+A leaf of the free-running branch can still reach its far registers late
+when its trunk gets there over a long wire behind the branch's delay
+buffers. The weight loader's port registers arrived 64 ps after the port
+registers' mean at SS in run 53 that way, and the one leaf near the root
+that arrives early kept the delay-buffer step from acting. The registers on
+port paths are therefore found as sign-off finds them, from every data input
+but ``scan_en`` and to every output, and each one more than 20 ps from its
+clock's port-register mean at SS leaves its leaf. Those of one leaf get a
+BUFx8 leaf buffer at their centre, fed by a BUFx4 at the nearest pin, within
+80 um, of the branch net whose measured arrival puts them nearest the mean.
+The leaf that they left moves its buffer to the centre of the registers that
+remain. Last, a leaf whose registers see more than 58 ps of clock slew at SS,
+about 48 ps at TT, takes the next larger buffer of the tree's list.
 
 The chains are then reordered along the tree, before its hold repair, so
 that a flip-flop's SI is driven from a flip-flop on the same leaf wherever

@@ -256,7 +256,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # A leaf whose registers still spread over more than one and a half cluster
-# diameters is split in two along its longer side. The second half gets a
+# diameters is split in two along its longer side, at the middle register,
+# or at the widest gap when it holds fewer than four. The second part gets a
 # buffer of the same cell, fed from the same parent net.
 set split 0
 set pending [concat {*}[dict values $leaves]]
@@ -272,11 +273,23 @@ while {[llength $pending] && $split < 50} {
   set ys [lmap point $points {lindex $point 1}]
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$dx + $dy <= 3 * $radius || [llength $sinks] < 4} {
+  if {$dx + $dy <= 3 * $radius || [llength $sinks] < 2} {
     continue
   }
-  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
-  set half [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set cut [expr {[llength $sorted] / 2}]
+  if {[llength $sorted] < 4} {
+    set widest -1
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+  }
+  set half [lrange $sorted $cut end]
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -1033,45 +1046,6 @@ detailed_placement
 puts "Reset synchronizer registers on leaves of their own: $earlier"
 estimate_parasitics -placement
 
-# ---------------------------------------------------------------- leaf slew
-
-# The tree builder sizes a leaf buffer for its cluster, not for the wire that
-# the outlier moves leave on it. A leaf whose registers see more than 58 ps of
-# clock slew at SS, about 48 ps at TT, therefore gets the next larger buffer
-# of the tree's list. This comes before the port registers are judged,
-# because it moves their arrival.
-set leaf_buffers $::env(CTS_BUFFERS)
-set upsized 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![llength [leaf_sinks $net]]} {
-    continue
-  }
-  set driver [driver_of $net]
-  if {$driver eq ""} {
-    continue
-  }
-  set index [lsearch -exact $leaf_buffers [[$driver getMaster] getName]]
-  if {$index < 0 || $index == [llength $leaf_buffers] - 1} {
-    continue
-  }
-  set worst 0.0
-  foreach iterm [leaf_sinks $net] {
-    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-    set worst [expr {max($worst, $slew)}]
-  }
-  if {$worst > 58.0} {
-    set larger [lindex $leaf_buffers [expr {$index + 1}]]
-    puts [format "Leaf %s: %.1f ps of clock slew at SS, %s becomes %s" [$net getName] $worst [$driver getName] $larger]
-    $driver swapMaster [[ord::get_db] findMaster $larger]
-    incr upsized
-  }
-}
-if {$upsized} {
-  detailed_placement
-  estimate_parasitics -placement
-}
-puts "Leaf buffers upsized for clock slew: $upsized"
-
 # ---------------------------------------------------------------- port registers off the mean
 
 # A leaf can still hold registers on port paths far from the mean arrival
@@ -1279,6 +1253,11 @@ foreach clock [all_clocks] {
         odb::dbInst_destroy [$iterm getInst]
       }
       odb::dbNet_destroy $leaf_net
+    } elseif {[llength [leaf_sinks $leaf_net]]} {
+      # The rest of the leaf keeps a buffer at its own registers, so that a
+      # register left far from them does not hang on a long wire.
+      lassign [leaf_median $leaf_net] x y
+      [driver_of $leaf_net] setLocation $x $y
     }
     incr port_moved [llength $members]
     incr port_leaves
@@ -1287,6 +1266,44 @@ foreach clock [all_clocks] {
 detailed_placement
 puts "Port registers on leaves of their own: $port_moved on $port_leaves leaves"
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------- leaf slew
+
+# The tree builder sizes a leaf buffer for its cluster, not for the wire that
+# the outlier moves leave on it. A leaf whose registers see more than 58 ps of
+# clock slew at SS, about 48 ps at TT, therefore gets the next larger buffer
+# of the tree's list.
+set leaf_buffers $::env(CTS_BUFFERS)
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![llength [leaf_sinks $net]]} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set index [lsearch -exact $leaf_buffers [[$driver getMaster] getName]]
+  if {$index < 0 || $index == [llength $leaf_buffers] - 1} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [leaf_sinks $net] {
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$worst > 58.0} {
+    set larger [lindex $leaf_buffers [expr {$index + 1}]]
+    puts [format "Leaf %s: %.1f ps of clock slew at SS, %s becomes %s" [$net getName] $worst [$driver getName] $larger]
+    $driver swapMaster [[ord::get_db] findMaster $larger]
+    incr upsized
+  }
+}
+if {$upsized} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "Leaf buffers upsized for clock slew: $upsized"
 
 # ---------------------------------------------------------------- figures
 
