@@ -397,9 +397,11 @@ The block counts the distance d in observation beats from the next
 observation beat to the reference beat at the buffer head, or to the next
 reference beat while the buffer is empty. The count runs in every state,
 also while beats are discarded, and every pair without error sets it to
-zero. It is known from such a pair or from a core reset until a cycle in
-which the observation input is ready and no observation beat is offered.
-While d is known, the observation first beat is handled as given below.
+zero. It is known from such a pair or from a core reset until the
+observation source leaves a gap, that is until the port slice runs empty
+while the block is ready for a beat, which a source that is behind its
+schedule never does. While d is known, the observation first beat is handled
+as given below.
 
 =====================================================  ==============================================
 Reference side at the observation first beat           Observation symbol
