@@ -39,7 +39,7 @@ Back end      250.1 to 349.2
 =============
 
 The station, wire and repeater figures of sections 3 to 8 come from the final
-database of run 53 (commit ``a14aa9d``), which
+database of run 57 (commit ``9589b45``), which
 ``scripts/bus_plan.py`` reads with OpenDB. The script writes the tables of
 those sections, and they are not edited by hand. It finds each station by a
 pattern on instance or port names and follows the nets from the station's
@@ -88,7 +88,7 @@ inverting output only, so most register sources drive one inverter next to the
 register, which counts as a repeater.
 
 The latency rows give the figures of ``scripts/latency.py`` in netlist
-simulation of the final netlist of run 53, beside the bounds of the
+simulation of the final netlist of run 57, beside the bounds of the
 specification, section 6. The other buses have no latency figure.
 
 The observation slice puts one register between the port and the input
@@ -104,41 +104,40 @@ The observation stream carries one sample a cycle, 12-bit I and Q in
 ``u_obs_in`` and the sample station of ``u_staging`` to the operand registers
 of all four lanes. The framing bits ``obs_tuser`` and ``obs_tlast`` go to the
 control and are not listed. The following table gives the observation bus in
-run 53.
+run 57.
 
 ..  table observation
 
-+-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| No. | Station                           | Count | Placed at (um)  | From | Bits | Loads | Length | Wire per bit, | Layers               | Repeaters  | Hold        | Gap mean /   |
-|     |                                   |       |                 |      |      | per   | (um)   | mean / max    | M1/M2/M3/M4/M5/M6/M7 | per bit,   | buffers per | max (um)     |
-|     |                                   |       |                 |      |      | bit   |        | (um)          | (%)                  | mean / max | bit, mean   |              |
-+=====+===================================+=======+=================+======+======+=======+========+===============+======================+============+=============+==============+
-| 1   | obs_tdata[23:0] pins              | 24    | x 0.0 to 0.1    |      |      |       |        |               |                      |            |             |              |
-|     |                                   |       | y 45.9 to 79.7  |      |      |       |        |               |                      |            |             |              |
-+-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| 2   | u_obs_slice.{out_data,            | 48    | x 8.8 to 12.9   | 1    | 24   | 2     | 31.9   | 39.9 / 56.1   | 0/34/38/25/1/2/0     | 5.50 / 6   | 4.50        | 3.8 / 24.4   |
-|     | spare_data_q}                     |       | y 63.5 to 71.3  |      |      |       |        |               |                      |            |             |              |
-+-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| 3   | u_obs_in.beat_sample              | 24    | x 35.2 to 57.3  | 2    | 24   | 1     | 45.2   | 40.3 / 107.6  | 0/39/11/50/0/0/0     | 2.00 / 3   | 0.96        | 5.6 / 31.3   |
-|     |                                   |       | y 66.2 to 70.2  |      |      |       |        |               |                      |            |             |              |
-+-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| 4   | u_staging.station_sample          | 24    | x 48.7 to 95.1  | 3    | 24   | 1     | 55.3   | 25.6 / 62.8   | 0/29/12/54/0/5/0     | 1.00 / 1   | 0.00        | 5.0 / 54.0   |
-|     |                                   |       | y 65.6 to 76.7  |      |      |       |        |               |                      |            |             |              |
-+-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| 5   | g_lane[*].u_lane.{negate_i_first, | 96    | x 58.8 to 205.7 | 4    | 24   | 4     | 158.8  | 166.9 / 273.1 | 0/7/14/66/3/10/0     | 2.46 / 3   | 0.00        | 16.6 / 127.7 |
-|     | negate_q_first, operand_sample_q} |       | y 49.1 to 81.3  |      |      |       |        |               |                      |            |             |              |
-+-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| Latency, last antenna sample at the port to its error term in the RB sum: 13 cycles in netlist simulation of run 53, bound 14                                                     |
-+-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
++-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
+| No. | Station                           | Count | Placed at (um)  | From | Bits | Loads | Length | Wire per bit, | Layers               | Repeaters  | Hold        | Gap mean /  |
+|     |                                   |       |                 |      |      | per   | (um)   | mean / max    | M1/M2/M3/M4/M5/M6/M7 | per bit,   | buffers per | max (um)    |
+|     |                                   |       |                 |      |      | bit   |        | (um)          | (%)                  | mean / max | bit, mean   |             |
++=====+===================================+=======+=================+======+======+=======+========+===============+======================+============+=============+=============+
+| 1   | obs_tdata[23:0] pins              | 24    | x 0.0 to 0.1    |      |      |       |        |               |                      |            |             |             |
+|     |                                   |       | y 45.9 to 79.7  |      |      |       |        |               |                      |            |             |             |
++-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
+| 2   | u_obs_slice.{out_data,            | 48    | x 8.8 to 12.9   | 1    | 24   | 2     | 29.5   | 43.0 / 62.7   | 0/34/40/24/0/1/0     | 5.83 / 6   | 4.83        | 3.9 / 23.9  |
+|     | spare_data_q}                     |       | y 61.8 to 68.8  |      |      |       |        |               |                      |            |             |             |
++-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
+| 3   | u_obs_in.beat_sample              | 24    | x 52.4 to 59.0  | 2    | 24   | 1     | 49.8   | 51.1 / 53.3   | 0/36/7/48/1/8/0      | 1.08 / 2   | 0.08        | 7.7 / 38.8  |
+|     |                                   |       | y 64.0 to 68.6  |      |      |       |        |               |                      |            |             |             |
++-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
+| 4   | u_staging.station_sample          | 24    | x 80.2 to 90.1  | 3    | 24   | 1     | 31.4   | 29.0 / 36.2   | 0/12/6/58/0/24/0     | 1.00 / 1   | 0.00        | 6.6 / 30.3  |
+|     |                                   |       | y 63.7 to 69.1  |      |      |       |        |               |                      |            |             |             |
++-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
+| 5   | g_lane[*].u_lane.{negate_i_first, | 96    | x 75.7 to 197.5 | 4    | 24   | 4     | 117.3  | 132.3 / 189.1 | 0/7/18/69/1/5/0      | 2.04 / 3   | 0.00        | 13.7 / 93.8 |
+|     | negate_q_first, operand_sample_q} |       | y 57.2 to 80.7  |      |      |       |        |               |                      |            |             |             |
++-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
+| Latency, last antenna sample at the port to its error term in the RB sum: 13 cycles in netlist simulation of run 57, bound 14                                                    |
++-----+-----------------------------------+-------+-----------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
 
 Synthesis keeps the odd bits of each lane's operand sample as the Booth sign
 registers ``negate_i_first`` and ``negate_q_first``, so row 5 names three
 registers for the 24 bits of each lane. The register slice of row 2 stands in
-the input region beside the pins, and its farthest input lies 35.5 um from its
-pin. The input register stands where the input region meets lane 0's column
-(x = 35.2 to 57.3 um), so row 3 crosses most of the input region as a
-register-to-register path of a whole cycle. The fan-out of row 5 to the four lanes has the largest repeater gap of
-the bus.
+the input region beside the pins. The input register stands where the input
+region meets lane 0's column (x = 52.4 to 59.0 um), so row 3 crosses most of
+the input region as a register-to-register path of a whole cycle. The fan-out
+of row 5 to the four lanes has the largest repeater gap of the bus.
 
 4 Weight stream
 ===============
@@ -147,7 +146,7 @@ The weight stream carries 128 bits a beat from the east pins to the loader.
 The loader pairs two beats into one 64-bit word for every layer and writes the
 idle set of all four layers on the odd beat (specification, section 5), so the
 write data of layer L reaches the four banks in lane L's column. The following
-table gives the weight stream in run 53.
+table gives the weight stream in run 57.
 
 ..  table weight_load
 
@@ -159,25 +158,24 @@ table gives the weight stream in run 53.
 | 1   | wgt_tdata[127:0] pins              | 128   | x 351.2 to 351.4 |      |      |       |        |               |                      |            |             |              |
 |     |                                    |       | y 45.3 to 79.8   |      |      |       |        |               |                      |            |             |              |
 +-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| 2   | u_wgt_load.beat_data_q             | 128   | x 336.0 to 340.4 | 1    | 128  | 1     | 28.6   | 21.4 / 36.0   | 0/54/21/22/0/2/0     | 6.73 / 7   | 5.38        | 2.7 / 12.8   |
-|     |                                    |       | y 45.4 to 80.7   |      |      |       |        |               |                      |            |             |              |
+| 2   | u_wgt_load.beat_data_q             | 128   | x 336.0 to 340.4 | 1    | 128  | 1     | 19.9   | 19.3 / 38.1   | 0/58/16/23/1/2/0     | 5.88 / 6   | 4.59        | 2.8 / 12.2   |
+|     |                                    |       | y 45.4 to 80.5   |      |      |       |        |               |                      |            |             |              |
 +-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| 3   | u_wgt_load.{even_q, write_data}    | 384   | x 75.8 to 234.8  | 2    | 128  | 2     | 261.9  | 195.6 / 342.2 | 0/5/2/62/0/30/0      | 2.32 / 3   | 0.00        | 31.3 / 116.7 |
-|     |                                    |       | y 44.0 to 80.7   |      |      |       |        |               |                      |            |             |              |
+| 3   | u_wgt_load.{even_q, write_data}    | 384   | x 74.4 to 236.7  | 2    | 128  | 2     | 264.4  | 194.7 / 353.8 | 0/7/2/58/0/32/0      | 2.41 / 3   | 0.00        | 30.6 / 118.6 |
+|     |                                    |       | y 44.3 to 81.0   |      |      |       |        |               |                      |            |             |              |
 +-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| 4   | u_wgt_store.u_wbank_l*_s*_b*.u_ram | 16    | x 51.7 to 250.1  | 3    | 256  | 4     | 105.7  | 146.5 / 277.8 | 0/5/36/22/32/0/4     | 5.86 / 9   | 2.77        | 20.3 / 99.6  |
+| 4   | u_wgt_store.u_wbank_l*_s*_b*.u_ram | 16    | x 51.7 to 250.1  | 3    | 256  | 4     | 119.9  | 149.0 / 219.5 | 0/6/31/21/37/0/5     | 6.62 / 9   | 3.59        | 19.1 / 92.1  |
 |     | wd_in                              |       | y 2.2 to 142.6   |      |      |       |        |               |                      |            |             |              |
 +-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
 | Latency: not measured in netlist simulation. The specification gives no bound.                                                                                                      |
 +-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
 
-The port register of row 2 stands at most 15.2 um west of its pins, and its
-farthest input lies 17.5 um from its pin. The pairing registers of row 3 are
-spread along the lane columns near the banks, so row 3 is the longest
-register-to-register hop of this plan and runs mostly on M4 and M6. Most
-repeaters of the write data in row 4 are hold buffers at the bank inputs (2.77
-of 5.86 a bit), which the macros' 50 ps input hold at FF calls for
-(specification, section 10.5).
+The port register of row 2 stands at most 15.4 um west of its pins. The
+pairing registers of row 3 are spread along the lane columns near the banks,
+so row 3 is the longest register-to-register hop of this plan and runs mostly
+on M4 and M6. Most repeaters of the write data in row 4 are hold buffers at
+the bank inputs (3.59 of 6.62 a bit), which the macros' 50 ps input hold at FF
+calls for (specification, section 10.5).
 
 5 Reference stream
 ==================
@@ -186,7 +184,7 @@ The reference stream carries one 64-bit beat, the ideal symbols of the four
 layers, from the east pins into the eight entries of the reference buffer. At
 each hand-off the staging unit takes the head entry into ``record_x_q`` and
 then ``handoff_x``, and the equalizer squares each layer's reference for the
-error unit. The following table gives the reference bus in run 53.
+error unit. The following table gives the reference bus in run 57.
 
 ..  table reference
 
@@ -198,33 +196,33 @@ error unit. The following table gives the reference bus in run 53.
 | 1   | ref_tdata[63:0] pins           | 64    | x 351.2 to 351.4 |      |      |       |        |              |                      |            |             |             |
 |     |                                |       | y 80.9 to 98.1   |      |      |       |        |              |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
-| 2   | u_ref_slice.{out_data,         | 128   | x 339.7 to 349.1 | 1    | 64   | 2     | 20.2   | 33.2 / 44.3  | 0/24/50/22/3/2/0     | 6.00 / 6   | 5.00        | 2.8 / 16.2  |
-|     | spare_data_q}                  |       | y 72.9 to 97.7   |      |      |       |        |              |                      |            |             |             |
+| 2   | u_ref_slice.{out_data,         | 128   | x 338.9 to 349.1 | 1    | 64   | 2     | 21.2   | 38.7 / 62.1  | 0/18/50/24/6/2/0     | 5.73 / 6   | 4.73        | 3.2 / 13.9  |
+|     | spare_data_q}                  |       | y 77.2 to 96.9   |      |      |       |        |              |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
-| 3   | u_ref_fifo.entries             | 512   | x 314.1 to 342.6 | 2    | 64   | 8     | 32.5   | 21.9 / 36.9  | 0/20/27/49/0/3/0     | 1.45 / 2   | 0.45        | 4.1 / 28.2  |
-|     |                                |       | y 70.5 to 96.1   |      |      |       |        |              |                      |            |             |             |
+| 3   | u_ref_fifo.entries             | 512   | x 312.4 to 346.2 | 2    | 64   | 8     | 40.6   | 21.9 / 45.1  | 0/17/33/46/1/4/0     | 1.00 / 1   | 0.00        | 4.3 / 35.0  |
+|     |                                |       | y 70.5 to 93.7   |      |      |       |        |              |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
-| 4   | u_staging.record_x_q           | 64    | x 300.2 to 334.3 | 3    | 512  | 0.12  | 36.0   | 15.3 / 69.6  | 0/29/46/25/1/0/0     | 0.38 / 1   | 0.00        | 1.0 / 32.7  |
-|     |                                |       | y 71.5 to 91.0   |      |      |       |        |              |                      |            |             |             |
+| 4   | u_staging.record_x_q           | 64    | x 306.3 to 329.9 | 3    | 512  | 0.12  | 27.2   | 21.7 / 135.7 | 0/25/41/30/0/4/0     | 0.38 / 1   | 0.00        | 1.3 / 24.2  |
+|     |                                |       | y 74.5 to 86.1   |      |      |       |        |              |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
-| 5   | u_staging.handoff_x            | 64    | x 293.8 to 333.2 | 4    | 64   | 1     | 25.2   | 9.1 / 35.3   | 0/31/32/37/0/0/0     | 0.00 / 0   | 0.00        | 2.3 / 24.3  |
-|     |                                |       | y 71.5 to 90.2   |      |      |       |        |              |                      |            |             |             |
+| 5   | u_staging.handoff_x            | 64    | x 276.8 to 327.6 | 4    | 64   | 1     | 36.7   | 13.1 / 38.4  | 0/22/20/58/0/0/0     | 0.00 / 0   | 0.00        | 3.7 / 34.8  |
+|     |                                |       | y 76.4 to 84.5   |      |      |       |        |              |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
-| 6   | u_equalizer.{later_x_q, x_i,   | 64    | x 231.3 to 332.6 | 5    | 64   | 1     | 102.5  | 43.1 / 135.5 | 0/9/17/58/2/14/0     | 2.47 / 6   | 0.80        | 8.2 / 98.3  |
-|     | x_layer_q}                     |       | y 76.7 to 88.8   |      |      |       |        |              |                      |            |             |             |
+| 6   | u_equalizer.{later_x_q, x_i,   | 64    | x 219.0 to 325.2 | 5    | 64   | 1     | 115.6  | 41.7 / 119.2 | 0/8/14/53/1/24/0     | 1.59 / 6   | 0.00        | 9.4 / 108.1 |
+|     | x_layer_q}                     |       | y 69.9 to 90.2   |      |      |       |        |              |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
-| 7   | u_equalizer.{ref_square_i,     | 28    | x 241.7 to 257.4 | 6    | 16   | 1.75  | 36.8   | 42.6 / 71.0  | 0/40/53/7/0/0/0      | 3.69 / 6   | 0.00        | 3.8 / 13.4  |
-|     | ref_square_q}                  |       | y 63.7 to 75.1   |      |      |       |        |              |                      |            |             |             |
+| 7   | u_equalizer.{ref_square_i,     | 28    | x 249.5 to 257.4 | 6    | 16   | 1.75  | 40.0   | 54.8 / 85.5  | 0/37/46/17/0/0/0     | 3.88 / 6   | 0.00        | 5.8 / 29.1  |
+|     | ref_square_q}                  |       | y 60.2 to 70.2   |      |      |       |        |              |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
-| 8   | u_error.{square_ref_i_q,       | 28    | x 264.1 to 279.4 | 7    | 28   | 1     | 41.9   | 40.8 / 61.6  | 0/13/26/59/1/0/0     | 1.11 / 2   | 0.00        | 10.4 / 30.7 |
-|     | square_ref_q_q}                |       | y 59.7 to 62.4   |      |      |       |        |              |                      |            |             |             |
+| 8   | u_error.{square_ref_i_q,       | 28    | x 255.7 to 275.2 | 7    | 28   | 1     | 29.5   | 22.5 / 55.7  | 0/23/41/34/0/3/0     | 1.04 / 2   | 0.00        | 5.1 / 27.5  |
+|     | square_ref_q_q}                |       | y 58.0 to 60.8   |      |      |       |        |              |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
 | Latency: not measured in netlist simulation. The specification gives no bound.                                                                                                |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
 
 The register slice of row 2 stands at the east edge beside its pins. The
 staging unit's record registers stand in the back end next to the buffer, and
-its hand-off registers stand there too (x = 293.8 um and east), so the
+its hand-off registers stand there too (x = 276.8 um and east), so the
 reference does not travel to the input region. Row 6 reaches the equalizer,
 which stands partly in lane 3's column, and row 7 is loaded through the
 squares.
@@ -237,38 +235,38 @@ antenna on every cycle. The weight address register drives the address pins of
 all 16 banks through the read and write address multiplexer of each set and
 bank. The banks return their words to the read-data stations, which synthesis
 names after the output ``weight_word``, and each lane selects its operand from
-its two stations. The following table gives the read path in run 53, with the
+its two stations. The following table gives the read path in run 57, with the
 address in rows 1 and 2 and the data in rows 3 to 5.
 
 ..  table weight_read
 
-+-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| No. | Station                            | Count | Placed at (um)   | From | Bits | Loads | Length | Wire per bit, | Layers               | Repeaters  | Hold        | Gap mean /   |
-|     |                                    |       |                  |      |      | per   | (um)   | mean / max    | M1/M2/M3/M4/M5/M6/M7 | per bit,   | buffers per | max (um)     |
-|     |                                    |       |                  |      |      | bit   |        | (um)          | (%)                  | mean / max | bit, mean   |              |
-+=====+====================================+=======+==================+======+======+=======+========+===============+======================+============+=============+==============+
-| 1   | u_wgt_addr.read_address            | 8     | x 212.1 to 223.7 |      |      |       |        |               |                      |            |             |              |
-|     |                                    |       | y 64.5 to 68.3   |      |      |       |        |               |                      |            |             |              |
-+-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| 2   | u_wgt_store.u_wbank_l*_s*_b*.u_ram | 16    | x 51.7 to 250.1  | 1    | 8    | 16    | 230.5  | 982.4 / 995.0 | 0/16/17/19/6/42/0    | 16.38 / 17 | 2.38        | 28.6 / 119.9 |
-|     | addr_in                            |       | y 2.2 to 142.6   |      |      |       |        |               |                      |            |             |              |
-+-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| 3   | u_wgt_store.u_wbank_l*_s*_b*.u_ram | 16    | x 51.7 to 250.1  |      |      |       |        |               |                      |            |             |              |
-|     | rd_out                             |       | y 2.2 to 142.6   |      |      |       |        |               |                      |            |             |              |
-+-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| 4   | u_wgt_store.weight_word            | 512   | x 69.2 to 225.3  | 3    | 1024 | 0.5   | 91.3   | 30.7 / 92.6   | 0/30/41/13/16/0/0    | 0.04 / 1   | 0.00        | 9.6 / 77.2   |
-|     |                                    |       | y 17.6 to 116.1  |      |      |       |        |               |                      |            |             |              |
-+-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| 5   | g_lane[*].u_lane.operand_weight_q  | 128   | x 65.4 to 215.8  | 4    | 512  | 0.25  | 73.4   | 38.0 / 120.8  | 0/8/40/4/45/1/3      | 1.00 / 1   | 0.00        | 8.6 / 58.4   |
-|     |                                    |       | y 51.3 to 91.5   |      |      |       |        |               |                      |            |             |              |
-+-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
-| Latency, weight bank address to lane operand: 3 cycles in netlist simulation of run 53, bound 4                                                                                     |
-+-----+------------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+--------------+
++-----+------------------------------------+-------+------------------+------+------+-------+--------+----------------+----------------------+------------+-------------+--------------+
+| No. | Station                            | Count | Placed at (um)   | From | Bits | Loads | Length | Wire per bit,  | Layers               | Repeaters  | Hold        | Gap mean /   |
+|     |                                    |       |                  |      |      | per   | (um)   | mean / max     | M1/M2/M3/M4/M5/M6/M7 | per bit,   | buffers per | max (um)     |
+|     |                                    |       |                  |      |      | bit   |        | (um)           | (%)                  | mean / max | bit, mean   |              |
++=====+====================================+=======+==================+======+======+=======+========+================+======================+============+=============+==============+
+| 1   | u_wgt_addr.read_address            | 8     | x 211.5 to 213.1 |      |      |       |        |                |                      |            |             |              |
+|     |                                    |       | y 64.0 to 66.4   |      |      |       |        |                |                      |            |             |              |
++-----+------------------------------------+-------+------------------+------+------+-------+--------+----------------+----------------------+------------+-------------+--------------+
+| 2   | u_wgt_store.u_wbank_l*_s*_b*.u_ram | 16    | x 51.7 to 250.1  | 1    | 8    | 16    | 220.5  | 994.7 / 1021.4 | 0/14/13/20/8/45/0    | 12.00 / 12 | 0.00        | 32.8 / 115.7 |
+|     | addr_in                            |       | y 2.2 to 142.6   |      |      |       |        |                |                      |            |             |              |
++-----+------------------------------------+-------+------------------+------+------+-------+--------+----------------+----------------------+------------+-------------+--------------+
+| 3   | u_wgt_store.u_wbank_l*_s*_b*.u_ram | 16    | x 51.7 to 250.1  |      |      |       |        |                |                      |            |             |              |
+|     | rd_out                             |       | y 2.2 to 142.6   |      |      |       |        |                |                      |            |             |              |
++-----+------------------------------------+-------+------------------+------+------+-------+--------+----------------+----------------------+------------+-------------+--------------+
+| 4   | u_wgt_store.weight_word            | 512   | x 68.6 to 225.0  | 3    | 1024 | 0.5   | 78.3   | 33.4 / 79.2    | 0/30/49/10/10/0/0    | 0.03 / 1   | 0.00        | 10.3 / 63.2  |
+|     |                                    |       | y 35.9 to 115.0  |      |      |       |        |                |                      |            |             |              |
++-----+------------------------------------+-------+------------------+------+------+-------+--------+----------------+----------------------+------------+-------------+--------------+
+| 5   | g_lane[*].u_lane.operand_weight_q  | 128   | x 65.0 to 214.3  | 4    | 512  | 0.25  | 74.8   | 34.4 / 138.1   | 0/9/42/4/44/0/2      | 1.00 / 1   | 0.00        | 7.8 / 57.7   |
+|     |                                    |       | y 51.0 to 83.7   |      |      |       |        |                |                      |            |             |              |
++-----+------------------------------------+-------+------------------+------+------+-------+--------+----------------+----------------------+------------+-------------+--------------+
+| Latency, weight bank address to lane operand: 3 cycles in netlist simulation of run 57, bound 4                                                                                      |
++-----+------------------------------------+-------+------------------+------+------+-------+--------+----------------+----------------------+------------+-------------+--------------+
 
 The weight address register stands in lane 3's column and not in the input
 region of the floorplan, so its farthest loads are lane 0's banks. Its
-fan-out to 16 banks carries the most repeaters per bit of this plan, 16.4 a
-bit with a largest gap of 119.9 um. The weight bound is met with one cycle
+fan-out to 16 banks carries the most repeaters per bit of this plan, 12.0 a
+bit with a largest gap of 115.7 um. The weight bound is met with one cycle
 to spare.
 
 7 Lane results
@@ -279,7 +277,7 @@ its subcarrier (specification, section 9.1). The equalizer's products go to
 the channel estimator on DMRS symbols and to the error unit on data symbols,
 the estimator's sums go to the divider, and the divider's estimate words and
 the error unit's sum words are written to the grid macros. The following table
-gives these paths in run 53. Rows 1, 7 and 9 are sources.
+gives these paths in run 57. Rows 1, 7 and 9 are sources.
 
 ..  table lane_results
 
@@ -288,34 +286,34 @@ gives these paths in run 53. Rows 1, 7 and 9 are sources.
 |     |                                |       |                  |      |      | per   | (um)   | mean / max    | M1/M2/M3/M4/M5/M6/M7 | per bit,   | buffers per | max (um)    |
 |     |                                |       |                  |      |      | bit   |        | (um)          | (%)                  | mean / max | bit, mean   |             |
 +=====+================================+=======+==================+======+======+=======+========+===============+======================+============+=============+=============+
-| 1   | g_lane[*].u_lane.ys            | 144   | x 117.8 to 176.8 |      |      |       |        |               |                      |            |             |             |
-|     |                                |       | y 71.3 to 90.7   |      |      |       |        |               |                      |            |             |             |
+| 1   | g_lane[*].u_lane.ys            | 144   | x 137.2 to 176.4 |      |      |       |        |               |                      |            |             |             |
+|     |                                |       | y 77.0 to 90.7   |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
-| 2   | u_equalizer.{later_ys_q,       | 284   | x 164.4 to 232.1 | 1    | 144  | 1.97  | 132.1  | 23.3 / 78.9   | 0/15/21/64/0/0/0     | 2.74 / 4   | 1.41        | 5.5 / 71.8  |
-|     | tree_i_q, tree_q_q}            |       | y 70.7 to 101.2  |      |      |       |        |               |                      |            |             |             |
+| 2   | u_equalizer.{later_ys_q,       | 284   | x 163.2 to 225.6 | 1    | 144  | 1.97  | 100.0  | 15.2 / 67.3   | 0/20/19/60/0/0/0     | 1.26 / 2   | 0.24        | 5.5 / 54.7  |
+|     | tree_i_q, tree_q_q}            |       | y 69.1 to 101.2  |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
-| 3   | u_equalizer.{corr_i, corr_q}   | 54    | x 216.2 to 241.8 | 2    | 176  | 0.31  | 54.3   | 5.5 / 33.0    | 0/36/39/25/0/0/0     | 0.19 / 2   | 0.00        | 2.9 / 28.9  |
-|     |                                |       | y 61.3 to 95.3   |      |      |       |        |               |                      |            |             |             |
+| 3   | u_equalizer.{corr_i, corr_q}   | 54    | x 221.5 to 243.0 | 2    | 176  | 0.31  | 50.1   | 4.8 / 51.4    | 0/41/38/21/0/0/0     | 0.20 / 2   | 0.00        | 2.0 / 9.8   |
+|     |                                |       | y 70.2 to 92.1   |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
-| 4   | u_chest.{rb_corr_i, rb_corr_q} | 240   | x 235.7 to 270.9 | 3    | 54   | 4.44  | 63.2   | 46.4 / 152.2  | 0/24/42/31/1/2/0     | 2.46 / 5   | 0.00        | 11.0 / 50.3 |
-|     |                                |       | y 61.8 to 97.7   |      |      |       |        |               |                      |            |             |             |
+| 4   | u_chest.{rb_corr_i, rb_corr_q} | 240   | x 229.6 to 277.0 | 3    | 54   | 4.44  | 55.1   | 52.4 / 160.7  | 0/21/52/25/1/0/0     | 2.63 / 5   | 0.00        | 12.2 / 68.2 |
+|     |                                |       | y 71.0 to 100.4  |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
-| 5   | u_divider.{held_corr_i_q,      | 240   | x 238.1 to 271.2 | 4    | 240  | 1     | 19.0   | 6.9 / 43.3    | 0/44/44/12/0/0/0     | 1.00 / 1   | 0.00        | 0.9 / 17.0  |
-|     | held_corr_q_q}                 |       | y 63.7 to 99.1   |      |      |       |        |               |                      |            |             |             |
+| 5   | u_divider.{held_corr_i_q,      | 240   | x 233.6 to 277.6 | 4    | 240  | 1     | 26.5   | 9.8 / 39.3    | 0/39/33/28/0/0/0     | 1.01 / 2   | 0.01        | 1.5 / 23.1  |
+|     | held_corr_q_q}                 |       | y 71.8 to 99.1   |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
-| 6   | u_error.{square_carry_q,       | 63    | x 230.3 to 262.3 | 3    | 32   | 1.97  | 61.0   | 145.3 / 199.0 | 0/30/46/22/2/0/0     | 8.81 / 15  | 0.00        | 7.0 / 35.6  |
-|     | square_sum_q}                  |       | y 44.5 to 58.0   |      |      |       |        |               |                      |            |             |             |
+| 6   | u_error.{square_carry_q,       | 63    | x 232.6 to 259.2 | 3    | 32   | 1.97  | 58.1   | 152.2 / 207.4 | 0/28/51/20/1/0/0     | 9.31 / 15  | 0.00        | 7.0 / 39.0  |
+|     | square_sum_q}                  |       | y 45.6 to 58.6   |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
-| 7   | u_divider.estimate_write_data  | 61    | x 268.4 to 280.2 |      |      |       |        |               |                      |            |             |             |
-|     |                                |       | y 94.0 to 130.7  |      |      |       |        |               |                      |            |             |             |
+| 7   | u_divider.estimate_write_data  | 61    | x 268.9 to 280.2 |      |      |       |        |               |                      |            |             |             |
+|     |                                |       | y 103.1 to 129.3 |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
-| 8   | u_grid.u_grid_est_l*.u_ram     | 4     | x 250.1 to 349.2 | 7    | 61   | 4     | 91.9   | 91.4 / 127.8  | 0/13/12/36/1/38/0    | 7.52 / 8   | 5.52        | 9.9 / 51.7  |
+| 8   | u_grid.u_grid_est_l*.u_ram     | 4     | x 250.1 to 349.2 | 7    | 61   | 4     | 82.3   | 88.2 / 167.3  | 0/13/11/36/1/39/0    | 5.41 / 6   | 3.41        | 11.6 / 51.7 |
 |     | wd_in                          |       | y 100.6 to 142.6 |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
-| 9   | u_error.sum_write_data         | 64    | x 264.8 to 280.0 |      |      |       |        |               |                      |            |             |             |
-|     |                                |       | y 34.0 to 51.0   |      |      |       |        |               |                      |            |             |             |
+| 9   | u_error.sum_write_data         | 64    | x 267.5 to 286.3 |      |      |       |        |               |                      |            |             |             |
+|     |                                |       | y 36.7 to 49.7   |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
-| 10  | u_grid.u_grid_sum_l*.u_ram     | 4     | x 250.1 to 349.2 | 9    | 64   | 4     | 91.4   | 102.9 / 123.3 | 0/10/19/35/2/34/0    | 6.41 / 7   | 4.41        | 11.7 / 51.9 |
+| 10  | u_grid.u_grid_sum_l*.u_ram     | 4     | x 250.1 to 349.2 | 9    | 64   | 4     | 84.3   | 94.0 / 123.3  | 0/10/19/31/3/36/0    | 5.52 / 7   | 3.52        | 12.7 / 52.2 |
 |     | wd_in                          |       | y 2.2 to 44.2    |      |      |       |        |               |                      |            |             |             |
 +-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
 | Latency: part of the sample to RB sum figure of the observation stream.                                                                                                        |
@@ -324,9 +322,10 @@ gives these paths in run 53. Rows 1, 7 and 9 are sources.
 Rows 2 to 4 and 6 are loaded through arithmetic, so their wire columns count
 only the wire up to the first gate (section 2). The equalizer registers of
 rows 2 and 3 stand in the lane 2 and lane 3 columns, west of the back end. The
-write data of the grid macros in rows 8 and 10 carries 5.52 and 4.41 hold
+write data of the grid macros in rows 8 and 10 carries 3.41 and 3.52 hold
 buffers a bit, which the macros' 50 ps input hold at FF calls for, with the
-grid macros clocked up to 36.3 ps after the register mean at SS.
+grid macros clocked from 10.0 ps before to 11.3 ps after the register mean at
+SS (``make sram-windows``).
 
 8 Grid reads
 ============
@@ -337,30 +336,30 @@ macros. The word is taken into the core-side register ``grid_data_q`` of
 acknowledge toggle arrives (specification, section 8), and driven to
 ``ahb_hrdata`` through the register file's read multiplexer, which selects one
 half. ``u_ahb`` holds no register on the read data. The following table gives
-the read path in run 53.
+the read path in run 57.
 
 ..  table grid_read
 
-+-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
-| No. | Station                        | Count | Placed at (um)   | From | Bits | Loads | Length | Wire per     | Layers               | Repeaters  | Hold        | Gap mean /  |
-|     |                                |       |                  |      |      | per   | (um)   | bit, mean /  | M1/M2/M3/M4/M5/M6/M7 | per bit,   | buffers per | max (um)    |
-|     |                                |       |                  |      |      | bit   |        | max (um)     | (%)                  | mean / max | bit, mean   |             |
-+=====+================================+=======+==================+======+======+=======+========+==============+======================+============+=============+=============+
-| 1   | u_grid.u_grid_est_l*.u_ram,    | 8     | x 250.1 to 349.2 |      |      |       |        |              |                      |            |             |             |
-|     | u_grid.u_grid_sum_l*.u_ram     |       | y 2.2 to 142.6   |      |      |       |        |              |                      |            |             |             |
-|     | rd_out                         |       |                  |      |      |       |        |              |                      |            |             |             |
-+-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
-| 2   | u_cdc.grid_data_q              | 64    | x 271.6 to 290.0 | 1    | 512  | 0.12  | 148.8  | 89.5 / 205.4 | 0/10/14/18/22/34/1   | 0.45 / 1   | 0.00        | 18.0 / 99.9 |
-|     |                                |       | y 23.2 to 92.6   |      |      |       |        |              |                      |            |             |             |
-+-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
-| 3   | u_cdc.grid_word                | 64    | x 272.2 to 293.3 | 2    | 64   | 1     | 20.9   | 8.0 / 55.5   | 0/26/46/17/12/0/0    | 0.00 / 0   | 0.00        | 0.9 / 19.8  |
-|     |                                |       | y 25.6 to 91.8   |      |      |       |        |              |                      |            |             |             |
-+-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
-| 4   | ahb_hrdata[31:0] pins          | 32    | x 275.3 to 305.9 | 3    | 64   | 0.5   | 96.0   | 97.5 / 174.7 | 0/11/47/14/20/3/4    | 3.09 / 4   | 0.00        | 10.6 / 74.1 |
-|     |                                |       | y 0.0 to 0.1     |      |      |       |        |              |                      |            |             |             |
-+-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
-| Latency: not measured in netlist simulation. The specification gives no bound.                                                                                                |
-+-----+--------------------------------+-------+------------------+------+------+-------+--------+--------------+----------------------+------------+-------------+-------------+
++-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
+| No. | Station                        | Count | Placed at (um)   | From | Bits | Loads | Length | Wire per bit, | Layers               | Repeaters  | Hold        | Gap mean /  |
+|     |                                |       |                  |      |      | per   | (um)   | mean / max    | M1/M2/M3/M4/M5/M6/M7 | per bit,   | buffers per | max (um)    |
+|     |                                |       |                  |      |      | bit   |        | (um)          | (%)                  | mean / max | bit, mean   |             |
++=====+================================+=======+==================+======+======+=======+========+===============+======================+============+=============+=============+
+| 1   | u_grid.u_grid_est_l*.u_ram,    | 8     | x 250.1 to 349.2 |      |      |       |        |               |                      |            |             |             |
+|     | u_grid.u_grid_sum_l*.u_ram     |       | y 2.2 to 142.6   |      |      |       |        |               |                      |            |             |             |
+|     | rd_out                         |       |                  |      |      |       |        |               |                      |            |             |             |
++-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
+| 2   | u_cdc.grid_data_q              | 64    | x 276.5 to 297.2 | 1    | 512  | 0.12  | 137.3  | 100.0 / 215.2 | 0/10/12/17/25/34/2   | 0.40 / 1   | 0.00        | 18.9 / 96.3 |
+|     |                                |       | y 33.8 to 72.9   |      |      |       |        |               |                      |            |             |             |
++-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
+| 3   | u_cdc.grid_word                | 64    | x 277.5 to 298.8 | 2    | 64   | 1     | 18.8   | 7.4 / 48.0    | 0/28/42/27/3/0/0     | 0.00 / 0   | 0.00        | 1.1 / 17.7  |
+|     |                                |       | y 35.1 to 71.5   |      |      |       |        |               |                      |            |             |             |
++-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
+| 4   | ahb_hrdata[31:0] pins          | 32    | x 275.3 to 305.9 | 3    | 64   | 0.5   | 84.1   | 92.0 / 153.6  | 0/15/42/17/21/2/2    | 3.12 / 4   | 0.00        | 10.1 / 67.8 |
+|     |                                |       | y 0.0 to 0.1     |      |      |       |        |               |                      |            |             |             |
++-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
+| Latency: not measured in netlist simulation. The specification gives no bound.                                                                                                 |
++-----+--------------------------------+-------+------------------+------+------+-------+--------+---------------+----------------------+------------+-------------+-------------+
 
 Row 3 is the crossing, on which the word is held stable as qualified data.
 

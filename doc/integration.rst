@@ -173,8 +173,8 @@ therefore estimates. The standard-cell idle power ratio leaves the macros out.
 9 Releases
 ==========
 
-9.1 Release 1.4 candidate
--------------------------
+9.1 Release 1.4
+---------------
 
 The RTL after release 1.3 changes what is seen at the ports in three ways,
 which the interface document states:
@@ -185,18 +185,17 @@ which the interface document states:
   longer loses the first symbol or slips by one, and an ARM after the
   observation source fell behind in a gain wait, or after a core reset in a
   run, pairs each symbol with its own reference (sections 7.1 and 7.2);
-* a SWAP while arming takes effect at once only while the reference stream
-  is inside a symbol whose first beat was discarded;
+* a SWAP while arming takes effect at once only while an observation first
+  beat would be discarded;
 * the slave counts the core as in reset from the second ``hclk`` edge after
   ``rst_n`` falls to the fourth after it rises, two edges later than
   release 1.3 at either end, for the ERROR response of grid reads
   (section 6.4).
 
-Run 53 lays it out from synthesis with release 1.3's outline, pins and
-constraints. It is not signed off: the port-register skew of ``clk`` is
-56.1 ps at SS against 47 ps (``runs/release14.rst``, section 4), which
-widens the window that the unit sees at the ports of ``clk``. Release 1.3
-stays the release for integration until that item is closed.
+Run 57 lays it out from synthesis with release 1.3's outline, pins and
+constraints, and the release sign-off at ``7a45182`` (run 60) gives SIGNOFF
+PASS. The port-register skew of ``clk`` is 31.9 ps at SS, 17.2 ps at TT and
+11.8 ps at FF, and the abstract's size and 360 pins equal release 1.2's.
 
 9.2 Release 1.3
 ---------------

@@ -229,10 +229,9 @@ Bit    Command   Effect in the core
                  disarm completes. A CLEAR during a clear runs once more after it.
 3      SWAP      Makes the idle set active at the first beat of the next DMRS
                  symbol once the idle set is loaded, or at once while the block
-                 is disarmed or draining, or while arming with the reference
-                 stream inside a symbol whose first beat was discarded
-                 (section 7.1). The set that was active then counts as not
-                 loaded.
+                 is disarmed or draining, or while arming and an observation
+                 first beat would be discarded (section 7.1). The set that was
+                 active then counts as not loaded.
 =====  ========  ================================================================
 
 The configuration written to CONFIG and the thresholds takes effect at the
@@ -519,9 +518,9 @@ DISARM and a deferred ARM                              The ARM is cancelled and 
 A weight load's last beat taken less than 4 cycles     The order is free: that symbol uses the old set
 before a DMRS first beat enters the input register,    or the new one
 with a swap pending
-SWAP while arming, and the reference stream ending     The order is free: the swap takes effect at once
-a symbol whose first beat was discarded or storing     or at the next DMRS symbol
-a first beat
+SWAP while arming, and the arming rule changing        The order is free: the swap takes effect at once
+between discarding and taking an observation first     or at the next DMRS symbol
+beat (section 7.1)
 CONFIG write while an ARM is crossing or deferred      The ARM takes CONFIG as it stood when the ARM's
                                                        CTRL write completed. The later write takes
                                                        effect at the next ARM

@@ -24,20 +24,29 @@ Release  Commit       Run          Content
 1.3      ``59b44de``  44, 50       LAYER_DISABLE in the RTL, built from synthesis; scan chains
                                    reordered along the clock tree's leaves, SI hold margin of
                                    its own
-1.4      not          53, 55       Pairing at arming and after an alignment error chosen by the
-         released                  reference stream's position, reset views through synchronizers,
-                                   threshold-voltage swap stage after routing; not signed off,
-                                   port-register skew open
+1.4      ``7a45182``  57, 60       Pairing at arming by the reference buffer's distance to its
+                                   head, recovery through the faulty reference symbol's last beat,
+                                   reset views through synchronizers, threshold-voltage swap stage
+                                   after routing, port registers on leaves near their clock's mean
 =======  ===========  ===========  =================================================================
 
-2 Release 1.4 candidate
-=======================
+2 Release 1.4
+=============
 
-Run 53 built the mended RTL from synthesis (``runs/release14.rst``). The
-sign-off at ``a5416e6`` on its build (run 55) lists the port-register skew
-of ``clk`` (56.1 ps at SS against 47.05 ps) as open, so no ``--release`` run
-was made and release 1.4 is not released. Setup at SS is +20.2 ps, which
-meets release 1.2's bar of +15 ps.
+Run 53 built the first mends of the pairing and of the reset views from
+synthesis (``runs/release14.rst``). Its sign-off (run 55) left the
+port-register skew of ``clk`` open, at 56.1 ps at SS against 47.05 ps, and
+its RTL still slipped a whole symbol after a re-arm behind schedule and after
+a reference framing fault. Run 57 built the mended RTL from synthesis with
+the mended tree stage (``runs/rearm_port_skew.rst``). The release sign-off
+at ``7a45182`` on its build (run 60) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup at SS is +21.5 ps, which meets release 1.2's bar of +15 ps, and the
+port-register skew is 31.9 ps at SS. Every own check passed in run 57.
 
 3 Release 1.3
 =============

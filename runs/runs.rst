@@ -143,6 +143,20 @@ Run    RTL                     Flow                Stage       WNS clk    TNS   
 54     ``a14aa9d``             run 53's build      record      +20.2      0.0        +4.4       --          0    8,283          52.0    5.6    ``release14.rst``
                                                    sign-off
 55     ``a5416e6``             run 53's build      sign-off    +20.2      0.0        +4.4       --          0    8,283          52.0    5.6    ``release14.rst``
+56     ``ec5f3ea``, run 53's   ``850e406``, tree   global      +12.4      0.0        +5.0       0           --   8,277          52.0    5.3    ``rearm_port_skew.rst``
+       placement               stage with the      route
+                               port step,
+                               uncommitted
+57     ``069a521``             ``069a521`` to      synthesis   +21.5      0.0        +4.8       0           0    8,105          51.6    6.7    ``rearm_port_skew.rst``
+                               placement,          to
+                               ``9589b45`` from    sign-off
+                               the tree stage
+58     ``ec5f3ea``, run 53's   ``9589b45``         tree        +0.5       0.0        +4.6       --          --   8,192          51.8    4.2    ``rearm_port_skew.rst``
+       placement                                   stage
+59     ``9589b45``             run 57's build      record      +21.5      0.0        +4.8       --          0    8,105          51.6    6.7    ``rearm_port_skew.rst``
+                                                   sign-off
+60     ``7a45182``             run 57's build      release     +21.5      0.0        +4.8       --          0    8,105          51.6    6.7    ``rearm_port_skew.rst``
+                                                   sign-off
 =====  ======================  ==================  ==========  =========  =========  =========  ==========  ===  =============  ======  =====  ===========================
 
 Run 4 is ``bash .ci/run`` on a clean checkout of ``fa8bebd`` with an empty

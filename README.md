@@ -8,78 +8,71 @@ reference energy for every RB and layer, which software reads over AHB-Lite.
 It is one flat block in ASAP7 at 1.0625 GHz with 24 `fakeram_256x64` macros,
 taken from RTL to GDS and hand-off views by the project's own OpenROAD flow.
 The per-layer disable (LAYER_DISABLE, CONFIG bits [7:4]) is part of the RTL.
-The RTL of this commit pairs each observation symbol with its own reference
-symbol at arming and after an alignment error at every offset that the
-interface allows, and samples each domain's reset in the other only through
-a synchronizer.
+Each observation symbol is paired with its own reference symbol at arming,
+also after the observation source fell behind in a wait for gains, and after
+an alignment error, and each domain's reset reaches the other only through a
+synchronizer.
 
-![Routed layout of run 53](runs/layout.png)
+![Routed layout of run 57](runs/layout.png)
 
-The picture is the routed database of run 53, with signal layers M2 (light
+The picture is the routed database of run 57, with signal layers M2 (light
 blue) to M7 (red) over the weight banks in four lane columns and the grid
 macros in two back-end columns (`make layout-image`).
 
 ## Targets and results
 
-The table gives the specification's targets against run 53, `make signoff`
-from a clean checkout of `ec5f3ea` into an empty build folder, continued at
-`a14aa9d` from the swap stage on (`runs/release14.rst`). Timing is
-sign-off's, with extracted parasitics and 5% OCV. Figures that cross a macro
-rest on its typical-only model and are estimates.
+The table gives the specification's targets against run 57: `make place`
+from a clean checkout of `069a521` into an empty build folder, then `make
+signoff` at `9589b45` from the tree stage on (`runs/rearm_port_skew.rst`).
+Timing is sign-off's, with extracted parasitics and 5% OCV. Figures that
+cross a macro rest on its typical-only model and are estimates.
 
-| Target | Limit | Measured (run 53) |
+| Target | Limit | Measured (run 57) |
 |---|---|---|
-| Setup, `clk` | 941 ps at SS with OCV | +20.2 ps SS, +112.6 ps TT, +145.1 ps FF |
-| Setup, shift mode | 10 ns | +560.8 ps SS |
-| Hold, both modes | SS and FF | +16.6 ps SS, +9.8 ps TT, +4.4 ps FF |
-| Port-register skew | 47 ps | 56.1 ps at SS, 47.6 ps at FF: **not met** |
-| Clock pin slew at TT | 60 ps | 50.8 ps |
+| Setup, `clk` | 941 ps at SS with OCV | +21.5 ps SS, +125.2 ps TT, +178.5 ps FF |
+| Setup, shift mode | 10 ns | +568.8 ps SS |
+| Hold, both modes | SS and FF | +14.9 ps SS, +9.9 ps TT, +4.8 ps FF |
+| Port-register skew | 47 ps | 31.9 ps SS, 17.2 ps TT, 11.8 ps FF |
+| Clock pin slew at TT | 60 ps | 37.8 ps |
 | Static IR drop | 3% per rail | 1.29% (9.06 mV), worst rail |
-| Utilization at start | 48% | 48.0% (52.0% routed) |
-| Cells | about 50,000 | 55,048 synthesized, 63,549 placed |
-| SLVT share | 32% | 5.6% |
+| Utilization at start | 48% | 48.0% (51.6% routed) |
+| Cells | about 50,000 | 53,832 synthesized, 61,637 placed |
+| SLVT share | 32% | 6.7% |
 | Sample to RB sum | 14 cycles | 13 |
 | Weight address to operand | 4 cycles | 3 |
-| Idle to full-load power | 15% | 11.28% at TT (14.19% at SS) |
+| Idle to full-load power | 15% | 11.77% at TT (15.16% at SS, where the limit is not given) |
 | Throughput | 66 M subcarriers/s | 66.4 M/s on data symbols (16 cycles a subcarrier, 4 lanes); 66.3 M/s over a slot of 256-RB symbols with four DMRS symbols, derived from the 186-cycle gain wait |
 | Router markers, DRC, LVS | none | 0; `drc`, `lvs` pass |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 |
-| Coverage | 90% of lines and branches | 100% |
-| Hold buffers on SI pins | at most 1,042 | 50 (3,063 hold buffers in all) |
+| Coverage | 90% of lines and branches | 99.6% of lines (1,134 of 1,138), 99.6% of branches (449 of 451) |
+| Hold buffers on SI pins | at most 1,042 | 53 (2,592 hold buffers in all) |
 
 ## Status
 
-Run 53 is not signed off. `signoff run` at `a5416e6` on its build gave
-(run 55):
+Run 57 is signed off. `signoff run --release` at `7a45182` on its build
+(run 60) gave:
 
-    OPEN  clocks       13 of 16 items passed, 657 s
-            fail port_skew/func/SS/clk: 0.056123 ns (at most 0.04705), u_wgt_load.event_load_error$_SDFF_PN0_/CLK at 0.358, mean 0.3019; 3 of 351 port registers over
-    PASS  slack        42 of 42 items passed, 421 s
+    PASS  clocks       16 of 16 items passed, 629 s
+    PASS  slack        42 of 42 items passed, 367 s
     PASS  record       23 of 23 items passed, 0 s
-    SIGNOFF OPEN mottramite_evm (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The port-register skew of `clk` misses its bar by 9.1 ps at SS: the register
-`u_wgt_load.event_load_error`, which takes `wgt_tlast` from its port, is
-clocked 56.1 ps after the mean of the port registers. It stands in
-`signoff/pending` (`runs/release14.rst`, section 4). Release 1.3 (`59b44de`)
-remains the last signed-off release. It still has the three faults of
-symbol pairing and reset sampling that this commit mends.
+This is release 1.4 (`7a45182`). The port-register skew of `clk`, 56.1 ps
+in run 53, is 31.9 ps at SS: the tree stage now gives port registers far
+from their clock's port mean a leaf of their own, and splits leaves whose
+registers lie far apart (`runs/rearm_port_skew.rst`, section 3).
 
-Every own check of `make own-checks` but one passed in run 53, and every
-failing case among them failed as it must. `make cts-clocks` failed on the
-same cause as sign-off's skew: at the tree stage the weight loader's port
-registers `wgt_tready`, `complete_q` and `event_load_error` sit on a leaf
-64.4 ps after the mean of the port registers at SS, against the check's
-40 ps (`signoff/pending`). The others were: scan shift through all nine chains of
-the final netlist, the four-state run, both latencies, the idle ratio, the
-views check, the abstract's size and 360 pins against release 1.2's (`make
-lef-match`), the chain rules, the bus plan (`doc/bus_plan.rst`, renewed
-from run 53) and the mutant proofs.
+Every own check of `make own-checks` passed in run 57, and every failing
+case among them failed as it must: scan shift through all nine chains of the
+final netlist, the four-state run, the clock tree at three corners and at
+the tree stage (`make cts-clocks`: port skew 13.8 ps at SS, clock slew
+36.6 ps at TT), both latencies, the idle ratio, the views check, the
+abstract's size and 360 pins against release 1.2's (`make lef-match`), the
+chain rules, the bus plan (`doc/bus_plan.rst`, renewed from run 57), the
+SRAM windows and the mutant proofs. `signoff/pending` is empty.
 
 Open items:
 
-- Port-register skew of `clk` at 56.1 ps against 47 ps, and 64.4 ps at the
-  tree stage against `make cts-clocks`'s 40 ps (`signoff/pending`).
 - Mutant survivors: CLEAR row-address bit 5 (row order free by the
   specification), and three with Yosys proofs (`make mutant-proof`,
   `mutant-proof-square-sum`, `mutant-proof-divider`). The divider's proof
@@ -88,18 +81,33 @@ Open items:
   outcome at every phase of the other clock, and on release 1.3's RTL the
   fabric-reset test passes. A read of the held half while the core is in
   reset is not tested.
+- After a core reset the pairing distance starts at zero, which covers a
+  reference that led by at most the buffer and its slice, as in a run. A
+  core reset while disarmed, after the reference ran further ahead, can cost
+  the first symbol of the next session (interface document, section 7.1).
+  The `arming` test keeps one case with the reference 15 observation beats
+  behind, one more than the interface now allows; it passes.
+- The idle ratio at SS is 15.16%, over 15%, where the specification gives
+  the figure only and judges TT.
+- Coverage misses the saturation of the reference buffer's distance
+  count at either end (`rtl/evm_ref_fifo.sv`, four lines and two branches),
+  which no test reaches.
 - The four-state netlist run counts `scan_out` apart (chain-end flops
   without reset).
 - The routed SRAM arrivals are reported against their windows and are not
   a bar (`make sram-windows`). The Liberty views carry no OCV derate.
-- `bash .ci/run` passed 8 of 8 steps on a clean checkout of `41de135` with an
-  empty home folder in 19 min 31 s.
+- `duplicates` lists repeated symbol-list set-ups in the testbench's restart
+  and reference-fault cases and the buffer-and-tap creation shared by the
+  tree stage's SRAM-column and port-register steps (`flow/cts.tcl`).
+- `bash .ci/run` passed 8 of 8 steps on a clean checkout of `9589b45` with an
+  empty home folder in 16 min 49 s, run with `THREADS=6` beside run 57's
+  routing.
 
 ## Releases
 
 | Release | Commit | Run | Verdict | Build |
 |---|---|---|---|---|
-| 1.4 candidate | not released | 53, 55 | not signed off: port-register skew open | `make signoff` at `a14aa9d` or later |
+| 1.4 | `7a45182` | 57, 60 | SIGNOFF PASS | `make signoff` at `7a45182` |
 | 1.3 | `59b44de` | 44, 50 | SIGNOFF PASS; setup at SS below the +15 ps bar | `make signoff` at `59b44de` |
 | 1.2 | `50e49cc` | 36, 40 | SIGNOFF PASS, both configurations | `make signoff` at `50e49cc`: release 1.1, then the ECO on its database in `build/mottramite_evm_eco1/` |
 | 1.1 | `ce37aea` | 30 | SIGNOFF PASS | `make signoff` at `ce37aea` |
