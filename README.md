@@ -99,9 +99,8 @@ Open items:
 - `duplicates` lists repeated symbol-list set-ups in the testbench's restart
   and reference-fault cases and the buffer-and-tap creation shared by the
   tree stage's SRAM-column and port-register steps (`flow/cts.tcl`).
-- `bash .ci/run` passed 8 of 8 steps on a clean checkout of `9589b45` with an
-  empty home folder in 16 min 49 s, run with `THREADS=6` beside run 57's
-  routing.
+- `bash .ci/run` passed 8 of 8 steps on a clean checkout of `b41c424` with an
+  empty home folder in 18 min 9 s.
 
 ## Releases
 
