@@ -66,6 +66,7 @@ module evm_ctrl (
   output logic        reference_store,
   output logic        reference_seek,
   output logic        reference_recover,
+  output logic        reference_false_last,
   output logic        reference_aligned,
   output logic        reference_flush,
   output logic        reference_pop,
@@ -117,7 +118,11 @@ module evm_ctrl (
   assign paired   = beat_valid && beat_last_antenna && !beat_error;
 
   // A failed pair leaves its reference beat to the recovery, which starts
-  // there.
+  // there. A last flag that failed the pair may be the fault, so it does not
+  // end the recovery.
+  logic false_last;
+
+  assign false_last        = beat_valid && !beat_error && beat_last_antenna && reference_last && !beat_last;
   assign kill              = realign;
   assign reference_pop     = paired && !mismatch;
   assign reference_aligned = reference_pop;
@@ -216,6 +221,7 @@ module evm_ctrl (
   logic [7:0] discard_count_q;
   logic       reference_seek_q;
   logic       reference_recover_q;
+  logic       reference_false_last_q;
   logic       reference_flush_q;
 
   assign candidate = reference_valid && reference_first;
@@ -230,11 +236,12 @@ module evm_ctrl (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      recovering_q        <= 1'b0;
-      discard_count_q     <= '0;
-      reference_seek_q    <= 1'b0;
-      reference_recover_q <= 1'b0;
-      reference_flush_q   <= 1'b0;
+      recovering_q           <= 1'b0;
+      discard_count_q        <= '0;
+      reference_seek_q       <= 1'b0;
+      reference_recover_q    <= 1'b0;
+      reference_false_last_q <= 1'b0;
+      reference_flush_q      <= 1'b0;
     end else begin
       recovering_q <= realign || (recovering_q && !arm_go);
       if (state_q != ARM_OBSERVE) begin
@@ -242,15 +249,17 @@ module evm_ctrl (
       end else if (discarded && !(&discard_count_q)) begin
         discard_count_q <= discard_count_q + 8'd1;
       end
-      reference_seek_q    <= arm_go || restart;
-      reference_recover_q <= realign;
-      reference_flush_q   <= restart;
+      reference_seek_q       <= arm_go || restart;
+      reference_recover_q    <= realign;
+      reference_false_last_q <= false_last;
+      reference_flush_q      <= restart;
     end
   end
 
-  assign reference_seek    = reference_seek_q;
-  assign reference_recover = reference_recover_q;
-  assign reference_flush   = reference_flush_q;
+  assign reference_seek       = reference_seek_q;
+  assign reference_recover    = reference_recover_q;
+  assign reference_false_last = reference_false_last_q;
+  assign reference_flush      = reference_flush_q;
 
   // ---------------------------------------------------------------- states
 

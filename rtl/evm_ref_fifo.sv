@@ -6,6 +6,7 @@
 module evm_ref_fifo (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        stream_reset_n,
   input  logic        scan_en,
 
   input  logic        ref_tvalid,
@@ -17,6 +18,7 @@ module evm_ref_fifo (
   input  logic        store,
   input  logic        seek,
   input  logic        recover,
+  input  logic        false_last,
   input  logic        flush,
   input  logic        pop,
   input  logic        aligned,
@@ -64,13 +66,15 @@ module evm_ref_fifo (
   // empty. While seeking, entries ahead of the next first beat are popped one
   // a cycle, and into an empty buffer only a first beat is kept. A recovery
   // pops from the head up to and including a last beat, or up to a first
-  // beat other than the first one that it pops.
+  // beat other than the first one that it pops. A last flag on the first beat
+  // that it pops does not end it when that flag failed the pair.
   logic [2:0]  write_pointer_q;
   logic [2:0]  read_pointer_q;
   logic [3:0]  count_q;
   logic        seek_q;
   logic        recover_q;
   logic        started_q;
+  logic        false_last_q;
   logic [2:0]  write_pointer_next;
   logic [2:0]  read_pointer_next;
   logic [3:0]  count_next;
@@ -81,6 +85,7 @@ module evm_ref_fifo (
   logic        seek_pop;
   logic        recover_pop;
   logic        recover_done;
+  logic        last_ends;
   logic        push;
   logic        remove;
   logic [2:0]  head_flags_q;
@@ -91,7 +96,8 @@ module evm_ref_fifo (
   assign found        = stored && head_flags_q[0];
   assign seek_pop     = seeking && stored && !head_flags_q[0];
   assign recover_pop  = recovering && stored && !(started_q && head_flags_q[0]);
-  assign recover_done = recovering && stored && ((started_q && head_flags_q[0]) || head_flags_q[2]);
+  assign last_ends    = started_q || !(false_last_q || false_last);
+  assign recover_done = recovering && stored && ((started_q && head_flags_q[0]) || (last_ends && head_flags_q[2]));
   assign push         = accept && store && (!seeking || stored || ref_tuser[0]);
   assign remove       = pop || seek_pop || recover_pop;
 
@@ -116,6 +122,7 @@ module evm_ref_fifo (
       seek_q          <= 1'b0;
       recover_q       <= 1'b0;
       started_q       <= 1'b0;
+      false_last_q    <= 1'b0;
     end else begin
       ready_q         <= count_next != 4'(DEPTH);
       write_pointer_q <= write_pointer_next;
@@ -124,6 +131,7 @@ module evm_ref_fifo (
       seek_q          <= store && seeking && !found;
       recover_q       <= store && recovering && !recover_done;
       started_q       <= store && recovering && !recover_done && (started_q || recover_pop);
+      false_last_q    <= store && recovering && !recover_done && (false_last_q || false_last);
     end
   end
 
@@ -138,9 +146,14 @@ module evm_ref_fifo (
   // zero. Arming compares it against a window that holds the distance of a
   // symbol's own reference first beat and none of a neighbour's.
   //
-  // The distance is known from a good pair or a core reset until the
-  // observation source idles. A source that idles is on its schedule, and
-  // a source that restarts its streams may then have broken the count.
+  // The distance is known from a good pair or a reset of both domains until
+  // the observation source idles. A source that idles is on its schedule,
+  // and a source that restarts its streams may then have broken the count.
+  //
+  // A core reset alone holds the count, because the reference may then lead
+  // by far more than a run allows. The beats that the reset drops in the
+  // buffer and the port slices are not counted, and the arming window
+  // allows for them.
   localparam int AHEAD_BEATS  = 23;
   localparam int BEHIND_BEATS = 168;
 
@@ -168,12 +181,12 @@ module evm_ref_fifo (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!stream_reset_n) begin
       distance_q    <= '0;
       head_ahead_q  <= 1'b0;
       head_behind_q <= 1'b0;
       head_known_q  <= 1'b1;
-    end else begin
+    end else if (reset_n) begin
       distance_q    <= distance_next;
       head_ahead_q  <= distance_next > 16'(AHEAD_BEATS);
       head_behind_q <= distance_next < -16'(BEHIND_BEATS);

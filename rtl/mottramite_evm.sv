@@ -63,6 +63,7 @@ module mottramite_evm (
   logic fabric_reset_in_core_n;
   logic core_handshake_reset_n;
   logic fabric_handshake_reset_n;
+  logic stream_reset_n;
   logic core_in_reset;
   logic host_reset;
 
@@ -93,6 +94,10 @@ module mottramite_evm (
   // Handshake registers of both domains are held while either domain is in reset
   assign core_handshake_reset_n   = core_reset_n & fabric_reset_in_core_n;
   assign fabric_handshake_reset_n = fabric_reset_n & core_reset_in_fabric_n;
+
+  // The reference distance outlives a core reset alone, because the sources
+  // keep their offset through it
+  assign stream_reset_n = core_reset_n | fabric_reset_in_core_n;
 
   // Logic that samples the other domain's reset, and is not reset by it,
   // sees it only through a synchronizer of its own clock, because the
@@ -375,6 +380,7 @@ module mottramite_evm (
   logic         reference_store;
   logic         reference_seek;
   logic         reference_recover;
+  logic         reference_false_last;
   logic         reference_aligned;
   logic         reference_ahead;
   logic         reference_behind;
@@ -614,31 +620,33 @@ module mottramite_evm (
   end
 
   evm_ref_fifo u_ref_fifo (
-    .clk         (clk),
-    .reset_n     (core_reset_n),
-    .scan_en     (scan_en),
-    .ref_tvalid  (ref_valid),
-    .ref_tready  (ref_ready),
-    .ref_tdata   (ref_data),
-    .ref_tlast   (ref_last),
-    .ref_tuser   (ref_flags),
-    .store       (reference_store),
-    .seek        (reference_seek),
-    .recover     (reference_recover),
-    .flush       (reference_flush),
-    .pop         (reference_pop),
-    .aligned     (reference_aligned),
-    .taken       (observation_taken),
-    .idle        (observation_idle),
-    .in_symbol   (reference_in_symbol),
-    .head_valid  (reference_valid),
-    .head_first  (reference_first),
-    .head_dmrs   (reference_dmrs),
-    .head_last   (reference_last),
-    .head_ahead  (reference_ahead),
-    .head_behind (reference_behind),
-    .head_known  (reference_known),
-    .head_data   (reference_data)
+    .clk            (clk),
+    .reset_n        (core_reset_n),
+    .stream_reset_n (stream_reset_n),
+    .scan_en        (scan_en),
+    .ref_tvalid     (ref_valid),
+    .ref_tready     (ref_ready),
+    .ref_tdata      (ref_data),
+    .ref_tlast      (ref_last),
+    .ref_tuser      (ref_flags),
+    .store          (reference_store),
+    .seek           (reference_seek),
+    .recover        (reference_recover),
+    .false_last     (reference_false_last),
+    .flush          (reference_flush),
+    .pop            (reference_pop),
+    .aligned        (reference_aligned),
+    .taken          (observation_taken),
+    .idle           (observation_idle),
+    .in_symbol      (reference_in_symbol),
+    .head_valid     (reference_valid),
+    .head_first     (reference_first),
+    .head_dmrs      (reference_dmrs),
+    .head_last      (reference_last),
+    .head_ahead     (reference_ahead),
+    .head_behind    (reference_behind),
+    .head_known     (reference_known),
+    .head_data      (reference_data)
   );
 
   evm_ctrl u_ctrl (
@@ -698,6 +706,7 @@ module mottramite_evm (
     .reference_store         (reference_store),
     .reference_seek          (reference_seek),
     .reference_recover       (reference_recover),
+    .reference_false_last    (reference_false_last),
     .reference_aligned       (reference_aligned),
     .reference_flush         (reference_flush),
     .reference_pop           (reference_pop),
