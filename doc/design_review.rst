@@ -28,7 +28,9 @@ the requirements, the specification and the ECO's plan (R40 to R48).
 Release 1.3, which takes the layer disable into the RTL and recovers the
 hold buffers of the scan paths, was read by one new reader who had the
 requirements and its plan (R49 to R55). Release 1.4 mends three faults found
-in release 1.3's RTL (R56 to R58).
+in release 1.3's RTL (R56 to R58) and two found in its own earlier RTL (R59
+and R60). The RTL after release 1.4 mends two faults found in it (R61 and
+R62).
 The last column names the
 testbench run (by its plusargs) or the flow run that covers the fault. Each
 testbench run named for R1 to R34 passed on the final RTL of release 1.1
@@ -583,4 +585,30 @@ the covering test or run.
      - The recovery starts at the failed pair's reference beat, which is at
        the head, and discards up to and including the next last beat, or up
        to a first beat other than the first one discarded.
+     - ``test=small``
+   * - R61
+     - Two-RB symbols back to back at the nominal lead, D0 X1 D2 and so on.
+       X1 waited for D0's gains, so the observation source ran about 186
+       cycles behind its schedule. DISARM took effect at X1's end and
+       ``rst_n`` was low for 20 ns while both sources went on. The reset
+       set the distance to zero and known while the reference, kept to its
+       schedule while disarmed, led by 253 beats. After ARM, X7's
+       observation took its own stored reference first beat as behind and
+       paired with D8's, and every later symbol set ALIGN_ERROR.
+     - Serious
+     - The distance and its known flag are reset only while both resets are
+       asserted at once. A core reset alone holds them, and the beats that
+       it drops lie inside the arming window.
+     - ``test=core_reset``
+   * - R62
+     - One-RB symbols with a last flag on beat 10 of X2's reference as well
+       as on beat 11. The recovery ended at beat 10, D3's observation met
+       beat 11, and from then on each observation symbol met the reference
+       symbol before its own.
+     - Minor
+     - A last flag on the failed pair's reference beat, where the
+       observation subcarrier had none, does not end the recovery, which
+       runs on to the next last beat. An observation symbol that fails on
+       its reference's last beat followed by a reference symbol without its
+       first flag then slips, which interface section 7.2 states.
      - ``test=small``

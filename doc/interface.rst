@@ -396,11 +396,12 @@ The block counts the distance d in observation beats from the next
 observation beat to the reference beat at the buffer head, or to the next
 reference beat while the buffer is empty. The count runs in every state,
 also while beats are discarded, and every pair without error sets it to
-zero. It is known from such a pair or from a core reset until the
-observation source leaves a gap, that is until the port slice runs empty
-while the block is ready for a beat, which a source that is behind its
-schedule never does. While d is known, the observation first beat is handled
-as given below.
+zero. It is known from such a pair, or from a reset of both domains
+together, until the observation source leaves a gap, that is until the port
+slice runs empty while the block is ready for a beat, which a source that is
+behind its schedule never does. A core reset alone keeps d, and whether it is
+known. While d is known, the observation first beat is handled as given
+below.
 
 =====================================================  ==============================================
 Reference side at the observation first beat           Observation symbol
@@ -436,8 +437,9 @@ stream is inside a symbol whose first beat was         beat is handled by these 
 discarded
 =====================================================  ==============================================
 
-After a core reset d starts at zero, and the reference stream counts as
-inside a symbol until its first last beat. An observation symbol that is
+After a reset of both domains together d is zero. After any core reset the
+reference stream counts as inside a symbol until its first last beat. An
+observation symbol that is
 paired with the next reference first beat is processed at once, and its
 antenna 15 of subcarrier 0 waits for that beat (section 3).
 
@@ -446,8 +448,11 @@ section 4 allows, from a reference 10 subcarriers ahead (buffer and slice
 full) to one that follows by 14 observation beats. The distance also covers
 an observation source that fell behind its schedule in the first beat's wait
 for gains (section 3), while the reference, discarded during a disarm, kept
-to its own schedule. After a core reset it covers the offsets that a run
-allows. The specification, section 7.1, derives both windows.
+to its own schedule, by up to 32,767 observation beats. This holds across a
+core reset alone, which drops up to 10 reference beats and 4 observation
+beats that d does not count, and the window allows for them. After a reset
+of both domains the sources must lie within the offsets that a run allows,
+as at power-up. The specification, section 7.1, derives both windows.
 
 Sums are added only from the first DMRS symbol after arming: a data symbol
 that comes before it is processed but adds nothing.
@@ -464,11 +469,24 @@ the beat of the failed pair, or the next beat to arrive when the buffer is
 empty. The reference side discards from there up to and including the next
 beat with a last flag, or up to the next first beat after the first discarded
 beat if that comes earlier, keeping the beats of later symbols that are
-already in the buffer. The observation side discards beats up to the next
-observation first beat. These are then paired, whichever arrives first, and
-the observation symbol is processed at once. A reference symbol that lacks
-its first flag therefore fails its own pair and is discarded on its own. Sums are added again only from the next DMRS symbol. The pairing
-therefore never slips by a whole symbol.
+already in the buffer. Where the pair failed because its reference beat
+carried a last flag and the observation subcarrier did not, that flag does
+not end the discard, which then runs on to the next beat with a last flag.
+The observation side discards beats up to the next observation first beat.
+These are then paired, whichever arrives first, and the observation symbol
+is processed at once. A reference symbol that lacks its first flag, or
+carries a stray first or last flag, therefore fails its own pair and is
+discarded on its own. Sums are added again only from the next DMRS symbol.
+A single fault therefore never slips the pairing by a whole symbol.
+
+Two faults in neighbouring symbols slip it in one combination: an
+observation symbol that fails against its reference symbol's last beat,
+because it is longer than its reference or lacks its own last flag,
+followed by a reference symbol without its first flag. The discard then runs
+through that reference symbol too, and each later observation symbol meets
+the reference symbol after its own until the next ARM. A stray last flag in
+a reference symbol followed by a reference symbol without its first flag
+costs both symbols and no more.
 
 7.3 Disarming
 -------------
@@ -547,7 +565,8 @@ Reset                      Outcome
 =========================  ==================================================================
 ``rst_n`` alone            The core disarms at once and loses its configuration copy,
                            weight set state, a deferred ARM or CLEAR, and any symbol
-                           in flight. Grid and weight memories keep their contents.
+                           in flight. Grid and weight memories keep their contents,
+                           and the reference distance (section 7.1) keeps its count.
                            A grid read in progress ends with an ERROR response.
                            Stream ports hold ready low
 ``hresetn`` alone          Registers return to their reset values and ``irq`` falls.
@@ -555,7 +574,8 @@ Reset                      Outcome
                            the stored sums, its weight sets, a pending swap and the
                            configuration copy that it took at ARM until it has
                            disarmed
-Both                       Both of the above
+Both                       Both of the above, and the reference distance is set to
+                           zero (section 7.1)
 =========================  ==================================================================
 
 A command whose handshake a reset of either domain cuts has either reached

@@ -315,7 +315,10 @@ core reset. After ARM, and when a stored first beat turns out to be stale, it
 seeks: it pops entries ahead of the next first beat, one a cycle, and into an
 empty buffer it keeps only a first beat. After an error it recovers: it pops
 from the head up to and including the next beat with a last flag, or up to a
-first beat other than the first one popped, one a cycle. ARM_REFERENCE moves
+first beat other than the first one popped, one a cycle. A last flag on the
+first beat popped does not end the recovery when the pair failed on that
+flag, that is when the reference beat carried a last flag and the
+observation subcarrier did not. ARM_REFERENCE moves
 to ARM_OBSERVE when a first beat reaches the head. In either state an
 observation first beat enters the input register and starts RUN, and its
 subcarrier 0 waits until the seek or the recovery has left a beat at the head.
@@ -325,21 +328,29 @@ as a saturating 16-bit count. Each reference beat that is popped, flushed or
 dropped on arrival adds 16, each observation beat taken at the input removes
 1, and every pair without error sets it to 0, because the next observation
 beat is then antenna 0 of the head's subcarrier. A known flag is set by such
-a pair and by a core reset, and cleared by a cycle in which the observation
-input was ready and no beat was offered. Such a cycle shows a source that is
-not behind its schedule, and it also comes whenever a source stops or
-restarts its streams, which breaks the count. The first seven cycles after a
-core reset do not count, because the port slice refills then.
+a pair and cleared by a cycle in which the observation input was ready and
+no beat was offered. Such a cycle shows a source that is not behind its
+schedule, and it also comes whenever a source stops or restarts its streams,
+which breaks the count. The first seven cycles after a core reset do not
+count, because the port slice refills then. The count and the flag are reset
+to 0 and known only while ``rst_n`` and the fabric reset, synchronized into
+``clk``, are asserted at once. A core reset alone holds them, because while
+disarmed the reference keeps to its schedule and may lead the observation
+by far more than a run allows.
 
 After ARM the pairing follows the interface document, section 7.1. While d
 is known and exact, a symbol's own reference first beat lies at d = 0 and a
-neighbour's at least 192 beats away (a one-RB symbol). After a core reset d
-starts at 0, while the reference beats lost in the buffer and the port slice
-(up to 10 subcarriers in a run) and a reference that follows by up to 14
-beats put the own first beat anywhere from -160 to +14. The window from -168
-to 23 holds all of these with 8 beats to spare, which covers the two cycles by
-which d trails the input, and leaves out every neighbour, which then lies at
-+32 or more or at -178 or less.
+neighbour's at least 192 beats away (a one-RB symbol). A core reset alone
+drops up to 10 reference beats in the buffer and the port slice, which d
+does not count, and up to 4 observation beats in the port slice, the skid
+register and the count's one-cycle lag, so the own first beat then lies
+anywhere from -160 to +4. After a reset of both domains d starts at 0 with
+the sources within a run's offsets, and the beats lost in the buffer and the
+slice and a reference that follows by up to 14 beats put the own first beat
+anywhere from -160 to +14. The window from -168 to 23 holds all of these
+with 8 beats to spare, which covers the two cycles by which d trails the
+input, and leaves out every neighbour, which then lies at +32 or more or at
+-178 or less.
 
 While d is not known, both sources are on their schedules. In ARM_OBSERVE the
 stored first beat is then taken while fewer than 168 observation beats were

@@ -248,6 +248,7 @@ module mottramite_evm_tb;
   longint wgt_accepted;
   longint obs_enqueued;
   longint obs_stall_cycles;
+  longint obs_idle_cycles;
   longint ref_full_cycles;
   bit     wgt_repeat;
   int     wgt_repeat_set;
@@ -278,6 +279,7 @@ module mottramite_evm_tb;
     wgt_accepted = 0;
     obs_enqueued = 0;
     obs_stall_cycles = 0;
+    obs_idle_cycles = 0;
     ref_full_cycles = 0;
     wgt_repeat = 0;
   end
@@ -326,6 +328,7 @@ module mottramite_evm_tb;
         obs_tlast = 1'($urandom);
       end
       obs_ready_seen = obs_tready;
+      if (obs_ready_seen && !obs_tvalid) obs_idle_cycles++;
     end
   end
 
@@ -428,6 +431,7 @@ module mottramite_evm_tb;
     longint due_start;
     bit ref_first_missing;
     int ref_stray_first;
+    int ref_stray_last;
   } send_options_t;
 
   int symbol_serial;
@@ -826,6 +830,7 @@ module mottramite_evm_tb;
       options.due_start = -1;
       options.ref_first_missing = 0;
       options.ref_stray_first = -1;
+      options.ref_stray_last = -1;
       return options;
     endfunction
 
@@ -840,7 +845,8 @@ module mottramite_evm_tb;
     // due_start, both streams follow a schedule in cycles instead: observation beat i is offered from
     // cycle due_start + i and reference beat k from 16k - 16 ref_lead cycles later than due_start, each
     // as soon as the ready allows once it is due. ref_first_missing drops the first-beat flag of
-    // reference beat 0, and ref_stray_first sets the first-beat and DMRS flags on one later beat.
+    // reference beat 0, ref_stray_first sets the first-beat and DMRS flags on one later beat, and
+    // ref_stray_last sets the last-beat flag on one earlier beat.
     function int send_symbol(evm_symbol sym, send_options_t options);
       int id;
       int subcarriers;
@@ -862,7 +868,7 @@ module mottramite_evm_tb;
         beat.user = {beat.first ? sym.dmrs : 1'($urandom), beat.first};
         if (beat.first && options.ref_first_missing) beat.user[0] = 1'b0;
         if (subcarrier == options.ref_stray_first) beat.user = 2'b11;
-        beat.last = subcarrier == subcarriers - 1;
+        beat.last = subcarrier == subcarriers - 1 || subcarrier == options.ref_stray_last;
         beat.gap = random_gap(options.ref_gap_percent, options.gap_max);
         if (subcarrier == options.ref_hold_subcarrier) beat.gap = options.ref_hold_cycles;
         beat.pace = options.ref_lead < 0 ? 0 : base + ANTENNAS * (subcarrier - options.ref_lead);
@@ -2269,7 +2275,7 @@ module mottramite_evm_tb;
       longint start;
       int ids[$];
       string what;
-      int stray_beats[5];
+      int stray_beats[7];
 
       start_block();
       prepare_session(1, "small session");
@@ -2560,8 +2566,11 @@ module mottramite_evm_tb;
       //   1 to 3: a first flag on beat 1, 5 or 10 of the reference of X2
       //   4: a first flag on antenna 5 of subcarrier 1 of the observation of X1, and no first flag on
       //      beat 0 of the reference of X2, which gives an error of its own
-      stray_beats = '{-1, 1, 5, 10, -1};
-      for (int variant = 0; variant < 5; variant++) begin
+      //   5: a last flag on beat 10 of the reference of X2 as well as on beat 11
+      //   6: as 5, and no first flag on beat 0 of the reference of D3, which gives an error of its own,
+      //      so sums resume at D5
+      stray_beats = '{-1, 1, 5, 10, -1, -1, -1};
+      for (int variant = 0; variant < 7; variant++) begin
         what = $sformatf("reference fault %0d", variant);
         clear_grids(what);
         clear_events();
@@ -2580,20 +2589,22 @@ module mottramite_evm_tb;
         options.ref_lead = 4;
         options.due_start = cycle + 100;
         foreach (list[index]) begin
-          options.ref_first_missing = index == 2 && (variant == 0 || variant == 4);
+          options.ref_first_missing = (index == 2 && (variant == 0 || variant == 4)) || (index == 3 && variant == 6);
           options.ref_stray_first = index == 2 ? stray_beats[variant] : -1;
+          options.ref_stray_last = index == 2 && variant >= 5 ? 10 : -1;
           options.stray_first = index == 1 && variant == 4 ? ANTENNAS + 5 : -1;
-          if (index == 3 || (index == 2 && variant == 4)) options.due_start += 300;
+          if (index == 3 || (index == 2 && variant == 4) || (index == 4 && variant == 6)) options.due_start += 300;
           void'(send_symbol(list[index], options));
           options.due_start += list[index].subcarriers() * ANTENNAS;
         end
         model.symbol(list[0]);
-        if (variant < 4) model.symbol(list[1]);
+        if (variant != 4) model.symbol(list[1]);
         model.align_error();
-        for (int index = 3; index < 9; index++) model.symbol(list[index]);
+        for (int index = variant == 6 ? 5 : 3; index < 9; index++) model.symbol(list[index]);
 
         wait_event(EVENT_ALIGN_ERROR, what);
         if (variant == 4) wait_event(EVENT_ALIGN_ERROR, $sformatf("%s, reference of X2", what));
+        if (variant == 6) wait_event(EVENT_ALIGN_ERROR, $sformatf("%s, reference of D3", what));
         model.events[EVENT_ALIGN_ERROR] = 0;
         wait_streams_drained(20000);
         command(CTRL_DISARM);
@@ -3174,6 +3185,8 @@ module mottramite_evm_tb;
       bit backlog_pattern[9];
       longint due;
       longint backlog;
+      int target;
+      longint idle_start;
 
       fill_diagonal(SET_B);
       start_block();
@@ -3356,6 +3369,70 @@ module mottramite_evm_tb;
       lasts.delete();
       lasts.push_back(8);
       expect_session(list, firsts, lasts, base, 2, "reset with a backlog");
+
+      // Core reset while disarmed, among 30 2 RB symbols D0 X1 D2 X3 ... on cycle schedules at the
+      // nominal lead, with the observation behind its schedule after the wait for the gains of D0.
+      // DISARM lands in X1 and the reset follows DISARMED, while both sources keep offering beats and
+      // the observation port never idles. A set is then loaded and swapped in, the grids are cleared,
+      // and ARM follows the reference first beat of the next DMRS symbol, so that the first symbol
+      // processed is the data symbol after it, with its reference stored. That symbol pairs with its
+      // own reference, with no alignment error, and sums resume at the next DMRS symbol.
+      clear_grids("reset while disarmed");
+      clear_events();
+      arm(1, 1, 1);
+      list.delete();
+      ids.delete();
+      starts.delete();
+      options = plain_options();
+      options.ref_lead = 4;
+      options.due_start = cycle + 100;
+      for (int index = 0; index < 30; index++) begin
+        list.push_back(stimulus.channel_symbol(2, index % 2 == 0));
+        starts.push_back(obs_enqueued);
+        if (index == 1) due = options.due_start;
+        ids.push_back(send_symbol(list[index], options));
+        options.due_start += list[index].subcarriers() * ANTENNAS;
+      end
+      wait_obs_count(starts[1] + ANTENNAS);
+      backlog = cycle - due - ANTENNAS;
+      check(backlog > 150, $sformatf("reset while disarmed: observation only %0d cycles behind its schedule", backlog));
+      command(CTRL_DISARM);
+      wait_event(EVENT_DISARMED, "reset while disarmed");
+      model.symbol(list[0]);
+      model.symbol(list[1]);
+      model.disarm();
+      core_reset_pulse();
+      model.reset_core();
+      idle_start = obs_idle_cycles;
+
+      // load, swap and clear, each after the one before
+      clear_events();
+      load_set(SET_A);
+      swap_disarmed("reset while disarmed");
+      clear_grids("reset while disarmed");
+      base = model.copy();
+
+      // arm after a DMRS reference first beat
+      target = 0;
+      while (target < 28 && ref_first_cycle.exists(ids[target])) target += 2;
+      while (!ref_first_cycle.exists(ids[target])) @(negedge clk);
+      arm_from = cycle;
+      arm(1, 1, 1);
+      arm_to = cycle;
+      while (!obs_first_cycle.exists(ids[target + 1])) @(negedge clk);
+      check(obs_idle_cycles == idle_start,
+            $sformatf("reset while disarmed: observation port idle for %0d cycles", obs_idle_cycles - idle_start));
+      check(ref_first_cycle[ids[target + 1]] > arm_to, "reset while disarmed: reference first beat of the first data symbol before ARM");
+      wait_streams_drained(20000);
+      disarm("reset while disarmed");
+      $display("reset while disarmed: %0d cycles behind, ARM from cycle %0d to %0d after reference first beat %0d, symbol %0d first beats %0d (reference) and %0d (observation)",
+               backlog, arm_from, arm_to, ref_first_cycle[ids[target]], target + 1, ref_first_cycle[ids[target + 1]],
+               obs_first_cycle[ids[target + 1]]);
+      firsts.delete();
+      firsts.push_back(target + 1);
+      lasts.delete();
+      lasts.push_back(29);
+      expect_session(list, firsts, lasts, base, 2, "reset while disarmed");
     endtask
 
     // ---------------------------------------------------------------- test: host reset
