@@ -2275,7 +2275,7 @@ module mottramite_evm_tb;
       longint start;
       int ids[$];
       string what;
-      int stray_beats[7];
+      int stray_beats[8];
 
       start_block();
       prepare_session(1, "small session");
@@ -2569,8 +2569,10 @@ module mottramite_evm_tb;
       //   5: a last flag on beat 10 of the reference of X2 as well as on beat 11
       //   6: as 5, and no first flag on beat 0 of the reference of D3, which gives an error of its own,
       //      so sums resume at D5
-      stray_beats = '{-1, 1, 5, 10, -1, -1, -1};
-      for (int variant = 0; variant < 7; variant++) begin
+      //   7: as 4 on subcarrier 11, so that the discard starts at the last beat of the reference of X1
+      //      and ends there
+      stray_beats = '{-1, 1, 5, 10, -1, -1, -1, -1};
+      for (int variant = 0; variant < 8; variant++) begin
         what = $sformatf("reference fault %0d", variant);
         clear_grids(what);
         clear_events();
@@ -2589,21 +2591,21 @@ module mottramite_evm_tb;
         options.ref_lead = 4;
         options.due_start = cycle + 100;
         foreach (list[index]) begin
-          options.ref_first_missing = (index == 2 && (variant == 0 || variant == 4)) || (index == 3 && variant == 6);
+          options.ref_first_missing = (index == 2 && variant inside {0, 4, 7}) || (index == 3 && variant == 6);
           options.ref_stray_first = index == 2 ? stray_beats[variant] : -1;
-          options.ref_stray_last = index == 2 && variant >= 5 ? 10 : -1;
-          options.stray_first = index == 1 && variant == 4 ? ANTENNAS + 5 : -1;
-          if (index == 3 || (index == 2 && variant == 4) || (index == 4 && variant == 6)) options.due_start += 300;
+          options.ref_stray_last = index == 2 && variant inside {5, 6} ? 10 : -1;
+          options.stray_first = index != 1 ? -1 : variant == 4 ? ANTENNAS + 5 : variant == 7 ? 11 * ANTENNAS + 5 : -1;
+          if (index == 3 || (index == 2 && variant inside {4, 7}) || (index == 4 && variant == 6)) options.due_start += 300;
           void'(send_symbol(list[index], options));
           options.due_start += list[index].subcarriers() * ANTENNAS;
         end
         model.symbol(list[0]);
-        if (variant != 4) model.symbol(list[1]);
+        if (!(variant inside {4, 7})) model.symbol(list[1]);
         model.align_error();
         for (int index = variant == 6 ? 5 : 3; index < 9; index++) model.symbol(list[index]);
 
         wait_event(EVENT_ALIGN_ERROR, what);
-        if (variant == 4) wait_event(EVENT_ALIGN_ERROR, $sformatf("%s, reference of X2", what));
+        if (variant inside {4, 7}) wait_event(EVENT_ALIGN_ERROR, $sformatf("%s, reference of X2", what));
         if (variant == 6) wait_event(EVENT_ALIGN_ERROR, $sformatf("%s, reference of D3", what));
         model.events[EVENT_ALIGN_ERROR] = 0;
         wait_streams_drained(20000);
