@@ -93,12 +93,11 @@ joins from above. The static IR-drop limit of 3% of the supply on each rail
 is the block's own share: the unit's grid above the block must keep its own
 drop within the rest of the unit's budget, since the drops of the levels
 add. The block's analysis assumes 5 mW for each of the 24 macros and the
-standard-cell power of the sign-off run, 186.7 mW in all at TT on the
-workload. It found 1.29% (9.06 mV) on VDD and 1.27% (8.87 mV) on VSS in run
-23, with the worst drops at weight banks of lanes 2 and 1, fed over the block's
-16 M9 pin shapes of each rail. Releases 1.1 and 1.2 give the same figures
-(runs 36 and 40). The map ``runs/ir_drop.png`` is drawn from run 40's
-release 1.1 tables.
+standard-cell power of the sign-off run, 186.6 mW in all at TT on the
+workload in run 61. It found 1.29% (9.06 mV) on VDD and 1.27% (8.87 mV) on
+VSS there, with the worst drops at weight banks of lanes 2 and 1, fed over the
+block's 16 M9 pin shapes of each rail. Every release since run 23 gives the
+same drops. The map ``runs/ir_drop.png`` is drawn from run 61's tables.
 
 6 Software
 ==========
@@ -173,7 +172,28 @@ therefore estimates. The standard-cell idle power ratio leaves the macros out.
 9 Releases
 ==========
 
-9.1 Release 1.4
+9.1 Release 1.5
+---------------
+
+The RTL after release 1.4 changes what is seen at the ports in two ways,
+which the interface document states:
+
+* a core reset alone keeps the reference distance, so an ARM after a core
+  reset while disarmed, with the observation source behind its schedule
+  after a wait for gains, pairs each symbol with its own reference, and a
+  reset of both domains sets the distance to zero (sections 7.1 and 9);
+* a last flag on the reference beat of a failed pair, where the observation
+  subcarrier has none, does not end the recovery, so a stray last flag in a
+  reference symbol costs that symbol only, and an observation symbol that
+  fails on its reference's last beat followed by a reference symbol without
+  its first flag slips the pairing until the next ARM (section 7.2).
+
+Run 61 lays it out from synthesis with release 1.4's outline, pins,
+constraints and flow, and its sign-off at ``a9ce37a`` gives SIGNOFF PASS. The port-register skew of ``clk`` is 15.4 ps at SS,
+11.6 ps at TT and 11.3 ps at FF, and the abstract's size and 360 pins equal
+release 1.2's.
+
+9.2 Release 1.4
 ---------------
 
 The RTL after release 1.3 changes what is seen at the ports in three ways,
@@ -197,7 +217,7 @@ constraints, and the release sign-off at ``7a45182`` (run 60) gives SIGNOFF
 PASS. The port-register skew of ``clk`` is 31.9 ps at SS, 17.2 ps at TT and
 11.8 ps at FF, and the abstract's size and 360 pins equal release 1.2's.
 
-9.2 Release 1.3
+9.3 Release 1.3
 ---------------
 
 Release 1.3 is built from synthesis with the layer disable in the RTL, and
@@ -224,7 +244,7 @@ The scan order differs from release 1.2's, since the chains follow the
 clock tree's leaves (section 4). The setup slack at SS is +3.7 ps, below
 release 1.2's +18.8 ps (``runs/release13.rst``).
 
-9.3 Release 1.2
+9.4 Release 1.2
 ---------------
 
 Release 1.2 is release 1.1 with the layer disable of the specification,

@@ -157,6 +157,11 @@ Run    RTL                     Flow                Stage       WNS clk    TNS   
                                                    sign-off
 60     ``7a45182``             run 57's build      release     +21.5      0.0        +4.8       --          0    8,105          51.6    6.7    ``rearm_port_skew.rst``
                                                    sign-off
+61     ``093b30e``             ``093b30e`` to      synthesis   +21.2      0.0        +4.3       0           0    8,067          51.5    6.1    ``reset_distance.rst``
+                               views, ``a9ce37a``  to
+                               sign-off            sign-off
+62     ``a9ce37a``             run 61's build      record      +21.2      0.0        +4.3       --          0    8,067          51.5    6.1    ``reset_distance.rst``
+                                                   sign-off
 =====  ======================  ==================  ==========  =========  =========  =========  ==========  ===  =============  ======  =====  ===========================
 
 Run 4 is ``bash .ci/run`` on a clean checkout of ``fa8bebd`` with an empty
@@ -259,26 +264,25 @@ and 48 give the flow's figures after the ECO round. Runs 49 and 50 are
 2 Current layout
 ================
 
-Run 44 is release 1.3's layout, ``build/mottramite_evm/final.odb`` and
-``final.gds``, built by ``make signoff`` from a clean checkout of
-``10e3c68``. Its figures are given below, from the sign-off run unless a
-script is named. Release 1.2's are in ``runs/eco1.rst`` and
-``runs/release13.rst`` sets the two side by side.
+Run 61 is release 1.5's layout, ``build/mottramite_evm/final.odb`` and
+``final.gds``, built by ``make views`` from a clean checkout of ``093b30e``
+and signed off by ``make signoff`` at ``a9ce37a``. Its figures are given
+below, from the sign-off run unless a script is named.
 
 =================================  ==========================================
 Figure                             Value
 =================================  ==========================================
-Cells after synthesis              53,446 (Yosys, flat netlist)
-Cells after routing                61,322 placed cells (sign-off's count)
-Scan flip-flops                    5,894 in 9 chains (``make scan-shift``)
+Cells after synthesis              53,837 (Yosys, flat netlist)
+Cells after routing                61,761 placed cells (sign-off's count)
+Scan flip-flops                    5,943 in 9 chains (``make scan-shift``)
 Core                               347.058 x 140.400 um (48,727 um2), die
                                    50,851 um2
-Utilization                        51.4% routed
-Setup, ``clk`` at SS               +3.7 ps
-Hold, worst                        +4.6 ps at FF, both modes
+Utilization                        51.5% routed
+Setup, ``clk`` at SS               +21.2 ps
+Hold, worst                        +4.3 ps at FF, both modes
 Router markers, DRC, LVS           0; ``drc`` and ``lvs`` pass
 Static IR drop                     1.29% on VDD, 1.27% on VSS
-SLVT share                         5.3% of the cells (limit 32%)
-Verdict                            SIGNOFF PASS (``--release`` run 50 at
-                                   ``59b44de``)
+SLVT share                         6.1% of the cells (limit 32%)
+Verdict                            SIGNOFF PASS (``make signoff`` at
+                                   ``a9ce37a``)
 =================================  ==========================================

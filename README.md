@@ -9,67 +9,68 @@ It is one flat block in ASAP7 at 1.0625 GHz with 24 `fakeram_256x64` macros,
 taken from RTL to GDS and hand-off views by the project's own OpenROAD flow.
 The per-layer disable (LAYER_DISABLE, CONFIG bits [7:4]) is part of the RTL.
 Each observation symbol is paired with its own reference symbol at arming,
-also after the observation source fell behind in a wait for gains, and after
-an alignment error, and each domain's reset reaches the other only through a
-synchronizer.
+also after the observation source fell behind in a wait for gains and after
+a core reset, and after an alignment error, and each domain's reset reaches
+the other only through a synchronizer.
 
-![Routed layout of run 57](runs/layout.png)
+![Routed layout of run 61](runs/layout.png)
 
-The picture is the routed database of run 57, with signal layers M2 (light
+The picture is the routed database of run 61, with signal layers M2 (light
 blue) to M7 (red) over the weight banks in four lane columns and the grid
 macros in two back-end columns (`make layout-image`).
 
 ## Targets and results
 
-The table gives the specification's targets against run 57: `make place`
-from a clean checkout of `069a521` into an empty build folder, then `make
-signoff` at `9589b45` from the tree stage on (`runs/rearm_port_skew.rst`).
-Timing is sign-off's, with extracted parasitics and 5% OCV. Figures that
-cross a macro rest on its typical-only model and are estimates.
+The table gives the specification's targets against run 61: `make views`
+from a clean checkout of `093b30e` into an empty build folder, then `make
+signoff` at `a9ce37a`, which changes only the testbench and the documents
+(`runs/reset_distance.rst`). Timing is sign-off's, with extracted parasitics
+and 5% OCV. Figures that cross a macro rest on its typical-only model and
+are estimates.
 
-| Target | Limit | Measured (run 57) |
+| Target | Limit | Measured (run 61) |
 |---|---|---|
-| Setup, `clk` | 941 ps at SS with OCV | +21.5 ps SS, +125.2 ps TT, +178.5 ps FF |
-| Setup, shift mode | 10 ns | +568.8 ps SS |
-| Hold, both modes | SS and FF | +14.9 ps SS, +9.9 ps TT, +4.8 ps FF |
-| Port-register skew | 47 ps | 31.9 ps SS, 17.2 ps TT, 11.8 ps FF |
-| Clock pin slew at TT | 60 ps | 37.8 ps |
+| Setup, `clk` | 941 ps at SS with OCV | +21.2 ps SS, +140.9 ps TT, +189.6 ps FF |
+| Setup, shift mode | 10 ns | +523.4 ps SS |
+| Hold, both modes | SS and FF | +12.1 ps SS, +9.6 ps TT, +4.3 ps FF |
+| Port-register skew | 47 ps | 15.4 ps SS, 11.6 ps TT, 11.3 ps FF |
+| Clock pin slew at TT | 60 ps | 41.3 ps |
 | Static IR drop | 3% per rail | 1.29% (9.06 mV), worst rail |
-| Utilization at start | 48% | 48.0% (51.6% routed) |
-| Cells | about 50,000 | 53,832 synthesized, 61,637 placed |
-| SLVT share | 32% | 6.7% |
+| Utilization at start | 48% | 48.0% (51.5% routed) |
+| Cells | about 50,000 | 53,837 synthesized, 61,761 placed |
+| SLVT share | 32% | 6.1% |
 | Sample to RB sum | 14 cycles | 13 |
 | Weight address to operand | 4 cycles | 3 |
-| Idle to full-load power | 15% | 11.77% at TT (15.16% at SS, where the limit is not given) |
+| Idle to full-load power | 15% | 11.45% at TT (14.53% at SS, where the limit is not given) |
 | Throughput | 66 M subcarriers/s | 66.4 M/s on data symbols (16 cycles a subcarrier, 4 lanes); 66.3 M/s over a slot of 256-RB symbols with four DMRS symbols, derived from the 186-cycle gain wait |
 | Router markers, DRC, LVS | none | 0; `drc`, `lvs` pass |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 |
-| Coverage | 90% of lines and branches | 99.6% of lines (1,134 of 1,138), 99.6% of branches (449 of 451) |
-| Hold buffers on SI pins | at most 1,042 | 53 (2,592 hold buffers in all) |
+| Coverage | 90% of lines and branches | 99.6% of lines (1,138 of 1,142), 99.6% of branches (450 of 452) |
+| Hold buffers on SI pins | at most 1,042 | 26 (2,654 hold buffers in all) |
 
 ## Status
 
-Run 57 is signed off. `signoff run --release` at `7a45182` on its build
-(run 60) gave:
+Run 61 is signed off. `make signoff` at `a9ce37a` on its build gave:
 
-    PASS  clocks       16 of 16 items passed, 629 s
-    PASS  slack        42 of 42 items passed, 367 s
+    PASS  clocks       16 of 16 items passed, 732 s
+    PASS  slack        42 of 42 items passed, 439 s
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-This is release 1.4 (`7a45182`). The port-register skew of `clk`, 56.1 ps
-in run 53, is 31.9 ps at SS: the tree stage now gives port registers far
-from their clock's port mean a leaf of their own, and splits leaves whose
-registers lie far apart (`runs/rearm_port_skew.rst`, section 3).
+Its RTL mends two pairing faults of release 1.4: a core reset alone now
+keeps the reference distance, and a last flag that failed its pair no longer
+ends the recovery (`runs/reset_distance.rst`, section 2). Setup at SS is
++21.2 ps, above release 1.2's bar of +15 ps.
 
-Every own check of `make own-checks` passed in run 57, and every failing
+Every own check of `make own-checks` passed in run 61, and every failing
 case among them failed as it must: scan shift through all nine chains of the
 final netlist, the four-state run, the clock tree at three corners and at
-the tree stage (`make cts-clocks`: port skew 13.8 ps at SS, clock slew
-36.6 ps at TT), both latencies, the idle ratio, the views check, the
+the tree stage (`make cts-clocks`: port skew 15.0 ps at SS, clock slew
+35.9 ps at TT), both latencies, the idle ratio, the views check, the
 abstract's size and 360 pins against release 1.2's (`make lef-match`), the
-chain rules, the bus plan (`doc/bus_plan.rst`, renewed from run 57), the
-SRAM windows and the mutant proofs. `signoff/pending` is empty.
+chain rules, the bus plan (`doc/bus_plan.rst`, renewed from run 61), the
+SRAM windows and the mutant proofs. `signoff/pending` is empty. No ECO
+script, patch or metal change of an earlier layout waits in the tree.
 
 Open items:
 
@@ -81,14 +82,17 @@ Open items:
   outcome at every phase of the other clock, and on release 1.3's RTL the
   fabric-reset test passes. A read of the held half while the core is in
   reset is not tested.
-- After a core reset the pairing distance starts at zero, which covers a
-  reference that led by at most the buffer and its slice, as in a run. A
-  core reset while disarmed, after the reference ran further ahead, can cost
-  the first symbol of the next session (interface document, section 7.1).
-  The `arming` test keeps one case with the reference 15 observation beats
-  behind, one more than the interface now allows; it passes.
-- The idle ratio at SS is 15.16%, over 15%, where the specification gives
-  the figure only and judges TT.
+- A core reset alone keeps the pairing distance, and a reset of both
+  domains sets it to zero, which covers sources within the offsets of a run,
+  as at power-up (interface document, section 7.1). A reset of both domains
+  while the observation source is behind its schedule is not covered, and is
+  not tested. The `arming` test keeps one case with the reference 15
+  observation beats behind, one more than the interface allows; it passes.
+- An observation symbol that fails on its reference's last beat, followed by
+  a reference symbol without its first flag, slips the pairing by a whole
+  symbol until the next ARM (interface document, section 7.2). Flags alone
+  cannot tell it from a stray last flag in a reference symbol, which the
+  recovery now covers. This was found by reasoning and is not tested.
 - Coverage misses the saturation of the reference buffer's distance
   count at either end (`rtl/evm_ref_fifo.sv`, four lines and two branches),
   which no test reaches.
@@ -96,9 +100,9 @@ Open items:
   without reset).
 - The routed SRAM arrivals are reported against their windows and are not
   a bar (`make sram-windows`). The Liberty views carry no OCV derate.
-- `duplicates` lists repeated symbol-list set-ups in the testbench's restart
-  and reference-fault cases and the buffer-and-tap creation shared by the
-  tree stage's SRAM-column and port-register steps (`flow/cts.tcl`).
+- `duplicates` lists repeated symbol-list set-ups in the testbench's restart,
+  core-reset and reference-fault cases and the buffer-and-tap creation shared
+  by the tree stage's SRAM-column and port-register steps (`flow/cts.tcl`).
 - `bash .ci/run` passed 8 of 8 steps on a clean checkout of `b41c424` with an
   empty home folder in 18 min 9 s.
 
