@@ -189,7 +189,8 @@ which the interface document states:
   its first flag slips the pairing until the next ARM (section 7.2).
 
 Run 61 lays it out from synthesis with release 1.4's outline, pins,
-constraints and flow, and its sign-off at ``a9ce37a`` gives SIGNOFF PASS. The port-register skew of ``clk`` is 15.4 ps at SS,
+constraints and flow, and the release sign-off at ``6cbf49a`` (run 63)
+gives SIGNOFF PASS. The port-register skew of ``clk`` is 15.4 ps at SS,
 11.6 ps at TT and 11.3 ps at FF, and the abstract's size and 360 pins equal
 release 1.2's.
 

@@ -28,9 +28,29 @@ Release  Commit       Run          Content
                                    head, recovery through the faulty reference symbol's last beat,
                                    reset views through synchronizers, threshold-voltage swap stage
                                    after routing, port registers on leaves near their clock's mean
+1.5      ``6cbf49a``  61, 63       Reference distance kept through a core reset alone, recovery
+                                   past a last flag that failed its pair
 =======  ===========  ===========  =================================================================
 
-2 Release 1.4
+2 Release 1.5
+=============
+
+Run 61 built the RTL of ``093b30e``, which mends two pairing faults of
+release 1.4 (design review R61 and R62), from synthesis with release 1.4's
+flow, and ``make signoff`` at ``a9ce37a`` passed with every own check
+(``runs/reset_distance.rst``). ``signoff run --record`` on its build wrote
+``runs/signoff.csv`` (run 62). The release sign-off at ``6cbf49a`` on the
+same build (run 63) gave:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup at SS is +21.2 ps, above release 1.2's bar of +15 ps, and the
+port-register skew is 15.4 ps at SS.
+
+3 Release 1.4
 =============
 
 Run 53 built the first mends of the pairing and of the reset views from
@@ -48,7 +68,7 @@ at ``7a45182`` on its build (run 60) gave:
 Setup at SS is +21.5 ps, which meets release 1.2's bar of +15 ps, and the
 port-register skew is 31.9 ps at SS. Every own check passed in run 57.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 is function-equal to release 1.2, with the same testbench, and
@@ -71,10 +91,10 @@ Setup at SS is +3.7 ps against release 1.2's bar of +15 ps, which stands in
 buffers on SI pins fell from 4,168 to 35 (bar 1,042).
 
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Content
+5.1 Content
 -----------
 
 Release 1.2 holds release 1.1's RTL, constraints and flow unchanged, and
@@ -87,7 +107,7 @@ registers, with no release cell moved, removed or resized. At its commit,
 1.1's ``final.odb`` in ``build/mottramite_evm_eco1/``, and runs both sign-off
 configurations and both sets of own checks. The record is ``runs/eco1.rst``.
 
-4.2 Verdicts
+5.2 Verdicts
 ------------
 
 ``signoff run signoff/mottramite_evm_eco1.toml --release`` on a checkout of
@@ -121,7 +141,7 @@ build gave (run 41)::
     SIGNOFF PASS mottramite_evm_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-4.3 Open items of release 1.2
+5.3 Open items of release 1.2
 -----------------------------
 
 * Five mutants survive, within the bars (26 of 30, at the bar of 26; 19 of
@@ -140,10 +160,10 @@ build gave (run 41)::
 * Release 1.1's open items stand for release 1.2 as well, since the ECO
   keeps its clock tree and hold buffers.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Verdicts
+6.1 Verdicts
 ------------
 
 ``signoff run signoff/mottramite_evm.toml --release`` on a checkout of
@@ -155,7 +175,7 @@ build gave (run 41)::
 On release 1.2's checkout ``50e49cc``, with the same build, release 1.1's
 configuration gave the same verdict again (run 39).
 
-5.2 Open items of release 1.1
+6.2 Open items of release 1.1
 -----------------------------
 
 * The SRAM-input hold buffers were not brought to a quarter of run 23's
@@ -182,7 +202,7 @@ configuration gave the same verdict again (run 39).
 * The Liberty views carry no OCV derate, which at SS is up to about 37 ps
   on a port path (``doc/integration.rst``).
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 ``signoff run signoff/mottramite_evm.toml --release`` on a checkout of

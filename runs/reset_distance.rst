@@ -24,6 +24,8 @@ Run    Command and commit                             Result
        ``make signoff`` at ``a9ce37a``                (section 3)
 62     ``signoff run --record`` at ``a9ce37a`` on     SIGNOFF PASS, 28 passed, figures written
        run 61's build                                 to ``runs/signoff.csv``
+63     ``signoff run --release`` at ``6cbf49a`` on    SIGNOFF PASS, 29 passed: release 1.5
+       run 61's build
 =====  =============================================  =============================================
 
 Only the testbench and the documents change between ``093b30e`` and

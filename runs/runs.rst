@@ -162,6 +162,8 @@ Run    RTL                     Flow                Stage       WNS clk    TNS   
                                sign-off            sign-off
 62     ``a9ce37a``             run 61's build      record      +21.2      0.0        +4.3       --          0    8,067          51.5    6.1    ``reset_distance.rst``
                                                    sign-off
+63     ``6cbf49a``             run 61's build      release     +21.2      0.0        +4.3       --          0    8,067          51.5    6.1    ``reset_distance.rst``
+                                                   sign-off
 =====  ======================  ==================  ==========  =========  =========  =========  ==========  ===  =============  ======  =====  ===========================
 
 Run 4 is ``bash .ci/run`` on a clean checkout of ``fa8bebd`` with an empty
@@ -283,6 +285,6 @@ Hold, worst                        +4.3 ps at FF, both modes
 Router markers, DRC, LVS           0; ``drc`` and ``lvs`` pass
 Static IR drop                     1.29% on VDD, 1.27% on VSS
 SLVT share                         6.1% of the cells (limit 32%)
-Verdict                            SIGNOFF PASS (``make signoff`` at
-                                   ``a9ce37a``)
+Verdict                            SIGNOFF PASS (``--release`` run 63 at
+                                   ``6cbf49a``)
 =================================  ==========================================

@@ -50,14 +50,15 @@ are estimates.
 
 ## Status
 
-Run 61 is signed off. `make signoff` at `a9ce37a` on its build gave:
+Run 61 is signed off. `signoff run --release` at `6cbf49a` on its build
+(run 63) gave:
 
-    PASS  clocks       16 of 16 items passed, 732 s
-    PASS  slack        42 of 42 items passed, 439 s
+    PASS  slack        42 of 42 items passed, 404 s
+    PASS  clocks       16 of 16 items passed, 728 s
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its RTL mends two pairing faults of release 1.4: a core reset alone now
+This is release 1.5 (`6cbf49a`). Its RTL mends two pairing faults of release 1.4: a core reset alone now
 keeps the reference distance, and a last flag that failed its pair no longer
 ends the recovery (`runs/reset_distance.rst`, section 2). Setup at SS is
 +21.2 ps, above release 1.2's bar of +15 ps.
@@ -103,13 +104,15 @@ Open items:
 - `duplicates` lists repeated symbol-list set-ups in the testbench's restart,
   core-reset and reference-fault cases and the buffer-and-tap creation shared
   by the tree stage's SRAM-column and port-register steps (`flow/cts.tcl`).
-- `bash .ci/run` passed 8 of 8 steps on a clean checkout of `b41c424` with an
-  empty home folder in 18 min 9 s.
+- `bash .ci/run` passed 8 of 8 steps on a clean checkout of `6cbf49a` with an
+  empty home folder in 21 min 31 s, at `THREADS=6` beside the release
+  sign-off run.
 
 ## Releases
 
 | Release | Commit | Run | Verdict | Build |
 |---|---|---|---|---|
+| 1.5 | `6cbf49a` | 61, 63 | SIGNOFF PASS | `make signoff` at `6cbf49a` |
 | 1.4 | `7a45182` | 57, 60 | SIGNOFF PASS | `make signoff` at `7a45182` |
 | 1.3 | `59b44de` | 44, 50 | SIGNOFF PASS; setup at SS below the +15 ps bar | `make signoff` at `59b44de` |
 | 1.2 | `50e49cc` | 36, 40 | SIGNOFF PASS, both configurations | `make signoff` at `50e49cc`: release 1.1, then the ECO on its database in `build/mottramite_evm_eco1/` |
