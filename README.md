@@ -58,10 +58,10 @@ Run 61 is signed off. `signoff run --release` at `6cbf49a` on its build
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-This is release 1.5 (`6cbf49a`). Its RTL mends two pairing faults of release 1.4: a core reset alone now
-keeps the reference distance, and a last flag that failed its pair no longer
-ends the recovery (`runs/reset_distance.rst`, section 2). Setup at SS is
-+21.2 ps, above release 1.2's bar of +15 ps.
+This is release 1.5 (`6cbf49a`). A core reset alone keeps the reference
+distance, and a last flag that failed its pair does not end the recovery
+(interface document, sections 7.1 and 7.2). Setup at SS is +21.2 ps, above
+release 1.2's bar of +15 ps.
 
 Every own check of `make own-checks` passed in run 61, and every failing
 case among them failed as it must: scan shift through all nine chains of the
@@ -93,7 +93,7 @@ Open items:
   a reference symbol without its first flag, slips the pairing by a whole
   symbol until the next ARM (interface document, section 7.2). Flags alone
   cannot tell it from a stray last flag in a reference symbol, which the
-  recovery now covers. This was found by reasoning and is not tested.
+  recovery covers. This was found by reasoning and is not tested.
 - Coverage misses the saturation of the reference buffer's distance
   count at either end (`rtl/evm_ref_fifo.sv`, four lines and two branches),
   which no test reaches.
