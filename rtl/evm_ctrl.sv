@@ -70,6 +70,7 @@ module evm_ctrl (
   output logic        reference_aligned,
   output logic        reference_flush,
   output logic        reference_pop,
+  output logic        reference_wait,
   output logic        read_armed,
   output logic        read_set,
   output logic        idle_set,
@@ -359,6 +360,8 @@ module evm_ctrl (
   assign hold = realign
              || (position_start && (dmrs_wait_q || disarm_request_q))
              || (position_last_antenna && !reference_valid);
+
+  assign reference_wait = (state_q == RUN || state_q == DRAIN) && position_last_antenna && !reference_valid;
 
   // ---------------------------------------------------------------- weight sets
 

@@ -24,6 +24,12 @@ module evm_ref_fifo (
   input  logic        aligned,
   input  logic        taken,
   input  logic        idle,
+  input  logic        run,
+  input  logic        waiting,
+  input  logic [1:0]  slice_count,
+  input  logic        slice_dropped,
+  output logic        port_hold,
+  output logic        port_hold_taken,
 
   output logic        in_symbol,
   output logic        head_valid,
@@ -149,11 +155,14 @@ module evm_ref_fifo (
   // The distance is known from a good pair or a reset of both domains until
   // the observation source idles. A source that idles is on its schedule,
   // and a source that restarts its streams may then have broken the count.
+  // A good pair makes it exact. A reset of both domains starts it at zero
+  // from whatever lead the reference then has, which the lead limit below
+  // keeps inside the window.
   //
-  // A core reset alone holds the count, because the reference may then lead
-  // by far more than a run allows. The beats that the reset drops in the
-  // buffer and the port slices are not counted, and the arming window
-  // allows for them.
+  // A core reset alone adds the reference beats that it drops in the buffer
+  // and the port slice, and one taken at the port as it starts, so the count
+  // stays exact but for the observation beats dropped in the port slice and
+  // the input.
   localparam int AHEAD_BEATS  = 23;
   localparam int BEHIND_BEATS = 168;
 
@@ -164,6 +173,10 @@ module evm_ref_fifo (
   logic               head_ahead_q;
   logic               head_behind_q;
   logic               head_known_q;
+  logic               exact_q;
+  logic signed [17:0] lead;
+  logic signed [17:0] lead_dropped;
+  logic signed [15:0] lead_held;
 
   assign advanced     = ((store && !flush) ? 4'(remove) : count_q) + 4'(accept && !push);
   assign distance_sum = 17'(distance_q) + 17'($signed({1'b0, advanced, 4'd0})) - 17'($signed({1'b0, taken}));
@@ -180,23 +193,67 @@ module evm_ref_fifo (
     end
   end
 
+  // Lead of the next beat that the reference source will offer, past the
+  // buffer and the port slice
+  assign lead      = 18'(distance_q) + 18'($signed({1'b0, 4'(count_q) + 4'(slice_count), 4'd0}));
+  assign lead_dropped = lead + (slice_dropped ? 18'sd16 : 18'sd0);
+  assign lead_held    = (lead_dropped > 18'sd32767) ? 16'sd32767 : 16'(lead_dropped);
+
   always_ff @(posedge clk) begin
     if (!stream_reset_n) begin
       distance_q    <= '0;
       head_ahead_q  <= 1'b0;
       head_behind_q <= 1'b0;
       head_known_q  <= 1'b1;
-    end else if (reset_n) begin
+      exact_q       <= 1'b0;
+    end else if (!reset_n) begin
+      distance_q    <= lead_held;
+    end else begin
       distance_q    <= distance_next;
       head_ahead_q  <= distance_next > 16'(AHEAD_BEATS);
       head_behind_q <= distance_next < -16'(BEHIND_BEATS);
       head_known_q  <= aligned || (head_known_q && !idle);
+      exact_q       <= aligned || exact_q;
     end
   end
 
   assign head_ahead  = head_ahead_q;
   assign head_behind = head_behind_q;
   assign head_known  = head_known_q;
+
+  // ---------------------------------------------------------------- lead limit
+
+  // While the distance is known, the port slice stops taking reference beats
+  // once the lead would pass a limit. Outside a run the reference would
+  // otherwise catch up with its schedule while the observation source stays
+  // behind its own after a wait for gains, and a reset of both domains would
+  // then start the count from a lead that the arming window does not hold.
+  // In a run the limit is the buffer and the slice. From a reset of both
+  // domains to the next good pair the count starts from an unknown lead, so
+  // the reference may gain one subcarrier on it and no more. A beat that the
+  // observation waits for is never held, so the limit cannot stall a run.
+  localparam int RUN_LEAD_BEATS   = 160;
+  localparam int IDLE_LEAD_BEATS  = 96;
+  localparam int RESET_LEAD_BEATS = 16;
+
+  logic signed [17:0] lead_limit;
+  logic               over_one;
+  logic               over_two;
+
+  always_comb begin
+    if (!exact_q) begin
+      lead_limit = 18'(RESET_LEAD_BEATS);
+    end else if (run) begin
+      lead_limit = 18'(RUN_LEAD_BEATS);
+    end else begin
+      lead_limit = 18'(IDLE_LEAD_BEATS);
+    end
+  end
+
+  assign over_one  = lead > lead_limit - 18'sd16;
+  assign over_two  = lead > lead_limit - 18'sd32;
+  assign port_hold       = head_known_q && !waiting && over_one;
+  assign port_hold_taken = head_known_q && !waiting && over_two;
 
   // ---------------------------------------------------------------- entries
 

@@ -387,6 +387,7 @@ module mottramite_evm (
   logic         reference_known;
   logic         reference_flush;
   logic         reference_pop;
+  logic         reference_wait;
   logic         reference_in_symbol;
   logic         reference_valid;
   logic         reference_first;
@@ -456,15 +457,19 @@ module mottramite_evm (
   logic [1:0]   obs_flags;
 
   evm_stream_slice #(.WIDTH(27)) u_obs_slice (
-    .clk       (clk),
-    .reset_n   (core_reset_n),
-    .scan_en   (scan_en),
-    .in_valid  (obs_tvalid),
-    .in_ready  (obs_tready),
-    .in_data   ({obs_tlast, obs_tuser, obs_tdata[23:0]}),
-    .out_valid (obs_valid),
-    .out_ready (obs_ready),
-    .out_data  ({obs_last, obs_flags, obs_sample})
+    .clk        (clk),
+    .reset_n    (core_reset_n),
+    .scan_en    (scan_en),
+    .in_valid   (obs_tvalid),
+    .in_ready   (obs_tready),
+    .in_data    ({obs_tlast, obs_tuser, obs_tdata[23:0]}),
+    .hold       (1'b0),
+    .hold_taken (1'b0),
+    .out_valid  (obs_valid),
+    .out_ready  (obs_ready),
+    .out_data   ({obs_last, obs_flags, obs_sample}),
+    .count      (),
+    .dropped    ()
   );
 
   logic         ref_valid;
@@ -472,17 +477,25 @@ module mottramite_evm (
   logic [63:0]  ref_data;
   logic         ref_last;
   logic [1:0]   ref_flags;
+  logic         ref_hold;
+  logic         ref_hold_taken;
+  logic [1:0]   ref_slice_count;
+  logic         ref_slice_dropped;
 
   evm_stream_slice #(.WIDTH(67)) u_ref_slice (
-    .clk       (clk),
-    .reset_n   (core_reset_n),
-    .scan_en   (scan_en),
-    .in_valid  (ref_tvalid),
-    .in_ready  (ref_tready),
-    .in_data   ({ref_tlast, ref_tuser, ref_tdata}),
-    .out_valid (ref_valid),
-    .out_ready (ref_ready),
-    .out_data  ({ref_last, ref_flags, ref_data})
+    .clk        (clk),
+    .reset_n    (core_reset_n),
+    .scan_en    (scan_en),
+    .in_valid   (ref_tvalid),
+    .in_ready   (ref_tready),
+    .in_data    ({ref_tlast, ref_tuser, ref_tdata}),
+    .hold       (ref_hold),
+    .hold_taken (ref_hold_taken),
+    .out_valid  (ref_valid),
+    .out_ready  (ref_ready),
+    .out_data   ({ref_last, ref_flags, ref_data}),
+    .count      (ref_slice_count),
+    .dropped    (ref_slice_dropped)
   );
 
   evm_obs_in u_obs_in (
@@ -620,33 +633,39 @@ module mottramite_evm (
   end
 
   evm_ref_fifo u_ref_fifo (
-    .clk            (clk),
-    .reset_n        (core_reset_n),
-    .stream_reset_n (stream_reset_n),
-    .scan_en        (scan_en),
-    .ref_tvalid     (ref_valid),
-    .ref_tready     (ref_ready),
-    .ref_tdata      (ref_data),
-    .ref_tlast      (ref_last),
-    .ref_tuser      (ref_flags),
-    .store          (reference_store),
-    .seek           (reference_seek),
-    .recover        (reference_recover),
-    .false_last     (reference_false_last),
-    .flush          (reference_flush),
-    .pop            (reference_pop),
-    .aligned        (reference_aligned),
-    .taken          (observation_taken),
-    .idle           (observation_idle),
-    .in_symbol      (reference_in_symbol),
-    .head_valid     (reference_valid),
-    .head_first     (reference_first),
-    .head_dmrs      (reference_dmrs),
-    .head_last      (reference_last),
-    .head_ahead     (reference_ahead),
-    .head_behind    (reference_behind),
-    .head_known     (reference_known),
-    .head_data      (reference_data)
+    .clk             (clk),
+    .reset_n         (core_reset_n),
+    .stream_reset_n  (stream_reset_n),
+    .scan_en         (scan_en),
+    .ref_tvalid      (ref_valid),
+    .ref_tready      (ref_ready),
+    .ref_tdata       (ref_data),
+    .ref_tlast       (ref_last),
+    .ref_tuser       (ref_flags),
+    .store           (reference_store),
+    .seek            (reference_seek),
+    .recover         (reference_recover),
+    .false_last      (reference_false_last),
+    .flush           (reference_flush),
+    .pop             (reference_pop),
+    .aligned         (reference_aligned),
+    .taken           (observation_taken),
+    .idle            (observation_idle),
+    .run             (run),
+    .waiting         (reference_wait),
+    .slice_count     (ref_slice_count),
+    .slice_dropped   (ref_slice_dropped),
+    .port_hold       (ref_hold),
+    .port_hold_taken (ref_hold_taken),
+    .in_symbol       (reference_in_symbol),
+    .head_valid      (reference_valid),
+    .head_first      (reference_first),
+    .head_dmrs       (reference_dmrs),
+    .head_last       (reference_last),
+    .head_ahead      (reference_ahead),
+    .head_behind     (reference_behind),
+    .head_known      (reference_known),
+    .head_data       (reference_data)
   );
 
   evm_ctrl u_ctrl (
@@ -710,6 +729,7 @@ module mottramite_evm (
     .reference_aligned       (reference_aligned),
     .reference_flush         (reference_flush),
     .reference_pop           (reference_pop),
+    .reference_wait          (reference_wait),
     .read_armed              (read_armed),
     .read_set                (read_set),
     .idle_set                (idle_set),
