@@ -3162,6 +3162,94 @@ module mottramite_evm_tb;
       check_grids(1, what);
     endtask
 
+    // Resets while disarmed, among 30 2 RB symbols D0 X1 D2 X3 ... on cycle schedules at the nominal
+    // lead, with the observation behind its schedule after the wait for the gains of D0. DISARM lands
+    // in X1 and the resets follow DISARMED, while both sources keep offering beats and the observation
+    // port never idles. With both_resets at 0 the reset is a core reset alone, otherwise that many
+    // resets of both domains together, 600 cycles apart. A set is then loaded and swapped in, the
+    // grids are cleared, and ARM follows the reference first beat of the next DMRS symbol, so that the
+    // first symbol processed is the data symbol after it, with its reference stored. That symbol pairs
+    // with its own reference, with no alignment error, and sums resume at the next DMRS symbol.
+    task reset_while_disarmed(int both_resets, string what);
+      evm_symbol list[$];
+      int ids[$];
+      longint starts[$];
+      longint dues[$];
+      int firsts[$];
+      int lasts[$];
+      send_options_t options;
+      evm_reference base;
+      longint backlog;
+      longint first_backlog;
+      longint idle_start;
+      longint arm_from;
+      longint arm_to;
+      int target;
+
+      // session with the observation behind its schedule
+      clear_grids(what);
+      clear_events();
+      arm(1, 1, 1);
+      options = plain_options();
+      options.ref_lead = 4;
+      options.due_start = cycle + 100;
+      for (int index = 0; index < 30; index++) begin
+        list.push_back(stimulus.channel_symbol(2, index % 2 == 0));
+        starts.push_back(obs_enqueued);
+        dues.push_back(options.due_start);
+        ids.push_back(send_symbol(list[index], options));
+        options.due_start += list[index].subcarriers() * ANTENNAS;
+      end
+      wait_obs_count(starts[1] + ANTENNAS);
+      backlog = cycle - dues[1] - ANTENNAS;
+      check(backlog > 150, $sformatf("%s: observation only %0d cycles behind its schedule", what, backlog));
+      command(CTRL_DISARM);
+      wait_event(EVENT_DISARMED, what);
+      model.symbol(list[0]);
+      model.symbol(list[1]);
+      model.disarm();
+
+      // resets with both sources offering beats
+      if (both_resets == 0) core_reset_pulse();
+      else both_resets_pulse(20.0, 0);
+      model.reset_core();
+      idle_start = obs_idle_cycles;
+      for (int count = 1; count < both_resets; count++) begin
+        wait_clk(600);
+        both_resets_pulse(20.0, 0);
+      end
+      if (both_resets > 0) expect_register_reset(what);
+
+      // load, swap and clear, each after the one before
+      clear_events();
+      load_set(SET_A);
+      swap_disarmed(what);
+      clear_grids(what);
+      base = model.copy();
+
+      // arm after a DMRS reference first beat
+      target = 0;
+      while (target < 28 && ref_first_cycle.exists(ids[target])) target += 2;
+      check(target <= 26, $sformatf("%s: ARM would follow symbol %0d, too late for sums", what, target));
+      while (!ref_first_cycle.exists(ids[target])) @(negedge clk);
+      arm_from = cycle;
+      arm(1, 1, 1);
+      arm_to = cycle;
+      while (!obs_first_cycle.exists(ids[target + 1])) @(negedge clk);
+      check(obs_idle_cycles == idle_start,
+            $sformatf("%s: observation port idle for %0d cycles", what, obs_idle_cycles - idle_start));
+      check(ref_first_cycle[ids[target + 1]] > arm_to, $sformatf("%s: reference first beat of the first data symbol before ARM", what));
+      first_backlog = obs_first_cycle[ids[target + 1]] - dues[target + 1] - 1;
+      wait_streams_drained(20000);
+      disarm(what);
+      $display("%s: %0d cycles behind, ARM from cycle %0d to %0d after reference first beat %0d, symbol %0d first beats %0d (reference) and %0d (observation), %0d cycles behind",
+               what, backlog, arm_from, arm_to, ref_first_cycle[ids[target]], target + 1, ref_first_cycle[ids[target + 1]],
+               obs_first_cycle[ids[target + 1]], first_backlog);
+      firsts.push_back(target + 1);
+      lasts.push_back(29);
+      expect_session(list, firsts, lasts, base, 2, what);
+    endtask
+
     // ---------------------------------------------------------------- test: core reset
 
     task test_core_reset();
@@ -3187,8 +3275,6 @@ module mottramite_evm_tb;
       bit backlog_pattern[9];
       longint due;
       longint backlog;
-      int target;
-      longint idle_start;
 
       fill_diagonal(SET_B);
       start_block();
@@ -3372,69 +3458,9 @@ module mottramite_evm_tb;
       lasts.push_back(8);
       expect_session(list, firsts, lasts, base, 2, "reset with a backlog");
 
-      // Core reset while disarmed, among 30 2 RB symbols D0 X1 D2 X3 ... on cycle schedules at the
-      // nominal lead, with the observation behind its schedule after the wait for the gains of D0.
-      // DISARM lands in X1 and the reset follows DISARMED, while both sources keep offering beats and
-      // the observation port never idles. A set is then loaded and swapped in, the grids are cleared,
-      // and ARM follows the reference first beat of the next DMRS symbol, so that the first symbol
-      // processed is the data symbol after it, with its reference stored. That symbol pairs with its
-      // own reference, with no alignment error, and sums resume at the next DMRS symbol.
-      clear_grids("reset while disarmed");
-      clear_events();
-      arm(1, 1, 1);
-      list.delete();
-      ids.delete();
-      starts.delete();
-      options = plain_options();
-      options.ref_lead = 4;
-      options.due_start = cycle + 100;
-      for (int index = 0; index < 30; index++) begin
-        list.push_back(stimulus.channel_symbol(2, index % 2 == 0));
-        starts.push_back(obs_enqueued);
-        if (index == 1) due = options.due_start;
-        ids.push_back(send_symbol(list[index], options));
-        options.due_start += list[index].subcarriers() * ANTENNAS;
-      end
-      wait_obs_count(starts[1] + ANTENNAS);
-      backlog = cycle - due - ANTENNAS;
-      check(backlog > 150, $sformatf("reset while disarmed: observation only %0d cycles behind its schedule", backlog));
-      command(CTRL_DISARM);
-      wait_event(EVENT_DISARMED, "reset while disarmed");
-      model.symbol(list[0]);
-      model.symbol(list[1]);
-      model.disarm();
-      core_reset_pulse();
-      model.reset_core();
-      idle_start = obs_idle_cycles;
-
-      // load, swap and clear, each after the one before
-      clear_events();
-      load_set(SET_A);
-      swap_disarmed("reset while disarmed");
-      clear_grids("reset while disarmed");
-      base = model.copy();
-
-      // arm after a DMRS reference first beat
-      target = 0;
-      while (target < 28 && ref_first_cycle.exists(ids[target])) target += 2;
-      while (!ref_first_cycle.exists(ids[target])) @(negedge clk);
-      arm_from = cycle;
-      arm(1, 1, 1);
-      arm_to = cycle;
-      while (!obs_first_cycle.exists(ids[target + 1])) @(negedge clk);
-      check(obs_idle_cycles == idle_start,
-            $sformatf("reset while disarmed: observation port idle for %0d cycles", obs_idle_cycles - idle_start));
-      check(ref_first_cycle[ids[target + 1]] > arm_to, "reset while disarmed: reference first beat of the first data symbol before ARM");
-      wait_streams_drained(20000);
-      disarm("reset while disarmed");
-      $display("reset while disarmed: %0d cycles behind, ARM from cycle %0d to %0d after reference first beat %0d, symbol %0d first beats %0d (reference) and %0d (observation)",
-               backlog, arm_from, arm_to, ref_first_cycle[ids[target]], target + 1, ref_first_cycle[ids[target + 1]],
-               obs_first_cycle[ids[target + 1]]);
-      firsts.delete();
-      firsts.push_back(target + 1);
-      lasts.delete();
-      lasts.push_back(29);
-      expect_session(list, firsts, lasts, base, 2, "reset while disarmed");
+      reset_while_disarmed(0, "reset while disarmed");
+      reset_while_disarmed(1, "both resets while disarmed");
+      reset_while_disarmed(2, "two resets of both domains while disarmed");
     endtask
 
     // ---------------------------------------------------------------- test: host reset
@@ -4024,16 +4050,20 @@ module mottramite_evm_tb;
           end
     endtask
 
-    // Both resets asserted and released in the same instant, with the sources dropping their beats.
-    // Returns just after the second hclk edge after release, where both have ended, since the two clk
-    // edges come sooner.
-    task both_resets_pulse(real length_ns = 20.0);
+    // Both resets asserted and released in the same instant, with the sources dropping their beats
+    // unless flush is 0. Returns just after the second hclk edge after release, where both have ended,
+    // since the two clk edges come sooner.
+    task both_resets_pulse(real length_ns = 20.0, bit flush = 1);
       realtime start;
       @(negedge hclk);
-      #0.5 set_resets(0, 0);
+      #0.5;
+      clear_own_edge(1);
+      set_resets(0, 0);
       start = $realtime;
-      flush_streams();
-      #(length_ns - ($realtime - start)) set_resets(1, 1);
+      if (flush) flush_streams();
+      #(length_ns - ($realtime - start));
+      clear_own_edge(1);
+      set_resets(1, 1);
       @(posedge hclk);
       @(posedge hclk);
       #0.05;
