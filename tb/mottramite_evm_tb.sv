@@ -432,6 +432,7 @@ module mottramite_evm_tb;
     bit ref_first_missing;
     int ref_stray_first;
     int ref_stray_last;
+    int ref_extra_beats;
   } send_options_t;
 
   int symbol_serial;
@@ -831,6 +832,7 @@ module mottramite_evm_tb;
       options.ref_first_missing = 0;
       options.ref_stray_first = -1;
       options.ref_stray_last = -1;
+      options.ref_extra_beats = 0;
       return options;
     endfunction
 
@@ -846,10 +848,12 @@ module mottramite_evm_tb;
     // cycle due_start + i and reference beat k from 16k - 16 ref_lead cycles later than due_start, each
     // as soon as the ready allows once it is due. ref_first_missing drops the first-beat flag of
     // reference beat 0, ref_stray_first sets the first-beat and DMRS flags on one later beat, and
-    // ref_stray_last sets the last-beat flag on one earlier beat.
+    // ref_stray_last sets the last-beat flag on one earlier beat. ref_extra_beats appends beats of random
+    // data to the reference symbol and moves its last-beat flag to the final one.
     function int send_symbol(evm_symbol sym, send_options_t options);
       int id;
       int subcarriers;
+      int ref_count;
       int obs_count;
       longint base;
       beat_t beat;
@@ -862,13 +866,14 @@ module mottramite_evm_tb;
       if (options.obs_beats >= 0) obs_count = options.obs_beats;
       base = obs_enqueued;
 
-      for (int subcarrier = 0; subcarrier < subcarriers; subcarrier++) begin
-        beat.data = {64'h0, sym.references[subcarrier]};
+      ref_count = subcarriers + options.ref_extra_beats;
+      for (int subcarrier = 0; subcarrier < ref_count; subcarrier++) begin
+        beat.data = {64'h0, subcarrier < subcarriers ? sym.references[subcarrier] : {$urandom, $urandom}};
         beat.first = subcarrier == 0;
         beat.user = {beat.first ? sym.dmrs : 1'($urandom), beat.first};
         if (beat.first && options.ref_first_missing) beat.user[0] = 1'b0;
         if (subcarrier == options.ref_stray_first) beat.user = 2'b11;
-        beat.last = subcarrier == subcarriers - 1 || subcarrier == options.ref_stray_last;
+        beat.last = subcarrier == ref_count - 1 || subcarrier == options.ref_stray_last;
         beat.gap = random_gap(options.ref_gap_percent, options.gap_max);
         if (subcarrier == options.ref_hold_subcarrier) beat.gap = options.ref_hold_cycles;
         beat.pace = options.ref_lead < 0 ? 0 : base + ANTENNAS * (subcarrier - options.ref_lead);
@@ -2571,8 +2576,15 @@ module mottramite_evm_tb;
       //      so sums resume at D5
       //   7: as 4 on subcarrier 11, so that the discard starts at the last beat of the reference of X1
       //      and ends there
+      //   8: a 3 RB reference of X2 against its 1 RB observation, so that the pair at subcarrier 11 fails
+      //      and the discard runs to beat 35. D3 is not delayed here, so that its first subcarrier waits
+      //      while the block takes more surplus beats than the buffer and the slice can hold.
       stray_beats = '{-1, 1, 5, 10, -1, -1, -1, -1};
-      for (int variant = 0; variant < 8; variant++) begin
+      for (int variant = 0; variant < 9; variant++) begin
+        longint held_beat;
+        longint reference_mark;
+        int waited;
+
         what = $sformatf("reference fault %0d", variant);
         clear_grids(what);
         clear_events();
@@ -2590,13 +2602,16 @@ module mottramite_evm_tb;
         options = plain_options();
         options.ref_lead = 4;
         options.due_start = cycle + 100;
+        ids.delete();
         foreach (list[index]) begin
           options.ref_first_missing = (index == 2 && variant inside {0, 4, 7}) || (index == 3 && variant == 6);
-          options.ref_stray_first = index == 2 ? stray_beats[variant] : -1;
+          options.ref_stray_first = index == 2 && variant < 4 ? stray_beats[variant] : -1;
           options.ref_stray_last = index == 2 && variant inside {5, 6} ? 10 : -1;
+          options.ref_extra_beats = index == 2 && variant == 8 ? 2 * SUBCARRIERS_PER_RB : 0;
           options.stray_first = index != 1 ? -1 : variant == 4 ? ANTENNAS + 5 : variant == 7 ? 11 * ANTENNAS + 5 : -1;
-          if (index == 3 || (index == 2 && variant inside {4, 7}) || (index == 4 && variant == 6)) options.due_start += 300;
-          void'(send_symbol(list[index], options));
+          if ((index == 3 && variant != 8) || (index == 2 && variant inside {4, 7}) || (index == 4 && variant == 6)) options.due_start += 300;
+          if (index == 3) held_beat = obs_enqueued + ANTENNAS - 1;
+          ids.push_back(send_symbol(list[index], options));
           options.due_start += list[index].subcarriers() * ANTENNAS;
         end
         model.symbol(list[0]);
@@ -2604,10 +2619,42 @@ module mottramite_evm_tb;
         model.align_error();
         for (int index = variant == 6 ? 5 : 3; index < 9; index++) model.symbol(list[index]);
 
+        // reference count at the last beat of X2
+        if (variant == 8) begin
+          waited = 0;
+          while (!obs_last_cycle.exists(ids[2]) && waited < 5000) begin
+            @(negedge clk);
+            waited++;
+          end
+          check(waited < 5000, $sformatf("%s: observation stopped before the last beat of X2", what));
+          reference_mark = ref_accepted;
+        end
+
         wait_event(EVENT_ALIGN_ERROR, what);
         if (variant inside {4, 7}) wait_event(EVENT_ALIGN_ERROR, $sformatf("%s, reference of X2", what));
         if (variant == 6) wait_event(EVENT_ALIGN_ERROR, $sformatf("%s, reference of D3", what));
         model.events[EVENT_ALIGN_ERROR] = 0;
+
+        // surplus taken while D3 waits
+        if (variant == 8) begin
+          check(!ref_first_cycle.exists(ids[3]), $sformatf("%s: error read after the reference of D3 was taken", what));
+          waited = 0;
+          while (!ref_first_cycle.exists(ids[3]) && waited < 5000) begin
+            @(negedge clk);
+            waited++;
+          end
+          if (waited >= 5000) begin
+            fail($sformatf("%s: reference stream stalled at beat %0d during the discard", what, ref_accepted));
+          end else begin
+            check(obs_accepted <= held_beat + 3, $sformatf("%s: observation went on past antenna 15 of D3 before its reference", what));
+
+            // Fewer beats than the buffer and the slice hold would not reach the lead limit.
+            check(ref_accepted - reference_mark > 10,
+                  $sformatf("%s: only %0d reference beats taken after the last beat of X2", what, ref_accepted - reference_mark));
+            $display("%s: %0d reference beats taken after the last beat of X2, reference of D3 taken %0d cycles after its first beat",
+                     what, ref_accepted - reference_mark, ref_first_cycle[ids[3]] - obs_first_cycle[ids[3]]);
+          end
+        end
         wait_streams_drained(20000);
         command(CTRL_DISARM);
         wait_event(EVENT_DISARMED, what, 2000);
@@ -3162,15 +3209,21 @@ module mottramite_evm_tb;
       check_grids(1, what);
     endtask
 
-    // Resets while disarmed, among 30 2 RB symbols D0 X1 D2 X3 ... on cycle schedules at the nominal
-    // lead, with the observation behind its schedule after the wait for the gains of D0. DISARM lands
-    // in X1 and the resets follow DISARMED, while both sources keep offering beats and the observation
-    // port never idles. With both_resets at 0 the reset is a core reset alone, otherwise that many
-    // resets of both domains together, 600 cycles apart. A set is then loaded and swapped in, the
-    // grids are cleared, and ARM follows the reference first beat of the next DMRS symbol, so that the
-    // first symbol processed is the data symbol after it, with its reference stored. That symbol pairs
-    // with its own reference, with no alignment error, and sums resume at the next DMRS symbol.
-    task reset_while_disarmed(int both_resets, string what);
+    // Resets among 30 2 RB symbols D0 X1 D2 X3 ... on cycle schedules at the nominal lead, with the
+    // observation behind its schedule after the wait for the gains of D0. Both sources keep offering
+    // beats through the resets and the observation port never idles. At RESET_DISARMED, DISARM lands
+    // in X1 and the resets follow DISARMED. With both_resets at 0 the reset is a core reset alone,
+    // otherwise that many resets of both domains together, 600 cycles apart, after a core reset alone
+    // with core_first. At RESET_RUNNING the session runs on to the second RB of X5, three waits for
+    // gains behind, and one reset of both domains cuts it there. At RESET_ARMING, ARM follows the
+    // DISARMED of X1 at once and one reset of both domains comes 100 cycles after it, before any
+    // observation first beat. A set is then loaded and swapped in, the grids are cleared, and ARM
+    // follows the reference first beat of the next DMRS symbol, so that the first symbol processed is
+    // the data symbol after it, with its reference stored. That symbol pairs with its own reference,
+    // with no alignment error, and sums resume at the next DMRS symbol.
+    typedef enum int {RESET_DISARMED, RESET_RUNNING, RESET_ARMING} reset_point_t;
+
+    task reset_behind_schedule(int both_resets, string what, bit core_first = 0, reset_point_t point = RESET_DISARMED);
       evm_symbol list[$];
       int ids[$];
       longint starts[$];
@@ -3182,9 +3235,13 @@ module mottramite_evm_tb;
       longint backlog;
       longint first_backlog;
       longint idle_start;
+      longint early_from;
+      longint early_to;
+      longint reset_cycle;
       longint arm_from;
       longint arm_to;
       int target;
+      int later_firsts;
 
       // session with the observation behind its schedule
       clear_grids(what);
@@ -3203,21 +3260,43 @@ module mottramite_evm_tb;
       wait_obs_count(starts[1] + ANTENNAS);
       backlog = cycle - dues[1] - ANTENNAS;
       check(backlog > 150, $sformatf("%s: observation only %0d cycles behind its schedule", what, backlog));
-      command(CTRL_DISARM);
-      wait_event(EVENT_DISARMED, what);
-      model.symbol(list[0]);
-      model.symbol(list[1]);
-      model.disarm();
+
+      // reset point
+      if (point == RESET_RUNNING) begin
+        wait_obs_count(starts[5] + (SUBCARRIERS_PER_RB + 6) * ANTENNAS);
+        backlog = cycle - dues[5] - (SUBCARRIERS_PER_RB + 6) * ANTENNAS;
+        check(backlog > 3 * 150, $sformatf("%s: observation only %0d cycles behind its schedule in X5", what, backlog));
+        for (int index = 0; index < 5; index++) model.symbol(list[index]);
+        model.symbol(list[5].head(1));
+      end else begin
+        command(CTRL_DISARM);
+        wait_event(EVENT_DISARMED, what);
+        model.symbol(list[0]);
+        model.symbol(list[1]);
+        model.disarm();
+      end
+      if (point == RESET_ARMING) begin
+        early_from = cycle;
+        arm(1, 1, 1);
+        early_to = cycle;
+        wait_clk(100);
+        later_firsts = 0;
+        foreach (ids[index])
+          if (obs_first_cycle.exists(ids[index]) && obs_first_cycle[ids[index]] >= early_from) later_firsts++;
+        check(later_firsts == 0, $sformatf("%s: observation first beat between ARM and the reset", what));
+      end
+      reset_cycle = cycle;
 
       // resets with both sources offering beats
-      if (both_resets == 0) core_reset_pulse();
+      if (both_resets == 0 || core_first) core_reset_pulse();
       else both_resets_pulse(20.0, 0);
       model.reset_core();
       idle_start = obs_idle_cycles;
-      for (int count = 1; count < both_resets; count++) begin
+      for (int count = (both_resets == 0 || core_first) ? 0 : 1; count < both_resets; count++) begin
         wait_clk(600);
         both_resets_pulse(20.0, 0);
       end
+      if (point != RESET_DISARMED) expect_core_state_lost(what);
       if (both_resets > 0) expect_register_reset(what);
 
       // load, swap and clear, each after the one before
@@ -3242,6 +3321,10 @@ module mottramite_evm_tb;
       first_backlog = obs_first_cycle[ids[target + 1]] - dues[target + 1] - 1;
       wait_streams_drained(20000);
       disarm(what);
+      if (point == RESET_ARMING)
+        $display("%s: ARM from cycle %0d to %0d after DISARMED, reset at cycle %0d", what, early_from, early_to, reset_cycle);
+      else if (point == RESET_RUNNING)
+        $display("%s: reset at cycle %0d in symbol 5, observation first beat %0d", what, reset_cycle, obs_first_cycle[ids[5]]);
       $display("%s: %0d cycles behind, ARM from cycle %0d to %0d after reference first beat %0d, symbol %0d first beats %0d (reference) and %0d (observation), %0d cycles behind",
                what, backlog, arm_from, arm_to, ref_first_cycle[ids[target]], target + 1, ref_first_cycle[ids[target + 1]],
                obs_first_cycle[ids[target + 1]], first_backlog);
@@ -3458,9 +3541,13 @@ module mottramite_evm_tb;
       lasts.push_back(8);
       expect_session(list, firsts, lasts, base, 2, "reset with a backlog");
 
-      reset_while_disarmed(0, "reset while disarmed");
-      reset_while_disarmed(1, "both resets while disarmed");
-      reset_while_disarmed(2, "two resets of both domains while disarmed");
+      reset_behind_schedule(0, "reset while disarmed");
+      reset_behind_schedule(1, "both resets while disarmed");
+      reset_behind_schedule(2, "two resets of both domains while disarmed");
+      reset_behind_schedule(5, "five resets of both domains while disarmed");
+      reset_behind_schedule(1, "core reset, then both resets while disarmed", 1);
+      reset_behind_schedule(1, "both resets while running behind", 0, RESET_RUNNING);
+      reset_behind_schedule(1, "both resets while arming behind", 0, RESET_ARMING);
     endtask
 
     // ---------------------------------------------------------------- test: host reset
