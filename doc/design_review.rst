@@ -599,8 +599,8 @@ the covering test or run.
        paired with D8's, and every later symbol set ALIGN_ERROR.
      - Serious
      - The distance and its known flag are reset only while both resets are
-       asserted at once. A core reset alone holds them, and the beats that
-       it drops lie inside the arming window.
+       asserted at once. A core reset alone holds them and adds the
+       reference beats that it drops.
      - ``test=core_reset``
    * - R62
      - One-RB symbols with a last flag on beat 10 of X2's reference as well
@@ -614,3 +614,18 @@ the covering test or run.
        its reference's last beat followed by a reference symbol without its
        first flag then slips, which interface section 7.2 states.
      - ``test=small``
+   * - R63
+     - The input of R61 with ``rst_n`` and ``hresetn`` low together for
+       20 ns after DISARMED. The reset set the distance to zero while the
+       reference, discarded at one beat a cycle while disarmed, had caught
+       up with its schedule and led by about 260 beats. X7's observation
+       met its stored reference first beat at -257, below the window, and
+       paired with D8's, and every later symbol set ALIGN_ERROR. Two such
+       resets in a row slipped the same way.
+     - Serious
+     - While the distance is known, the reference port slice takes no beat
+       that would lead the observation by more than 160 beats in a run or
+       96 outside one, and from a reset of both domains to the next good
+       pair by more than 16 beyond the lead at the reset. A beat that the
+       observation waits for is never held.
+     - ``test=core_reset``

@@ -136,6 +136,31 @@ lost.
 While the block is disarmed, reference beats are accepted and discarded.
 ``ref_tready`` is low while the core is in reset.
 
+The block also limits the lead of the reference while the distance d of
+section 7.1 is known. The port slice takes no further beat while the next
+reference beat would lead the next observation beat by more than the limit
+below, counted in observation beats past the buffer and the slice. A
+reference beat that an observation beat waits for (section 3) is never
+held. The limits are given below.
+
+=======================================================  =======================
+Condition                                                Limit (beats)
+=======================================================  =======================
+Symbols are processed: from the first beat of the first  160, the buffer and the
+symbol after ARM or after an alignment error, to the     slice
+end of the symbol in which DISARM takes effect or to
+the next alignment error
+At all other times: disarmed, arming and draining        96
+From a reset of both domains to the next pair without    16 more than the lead
+error (section 7.1), at all times                        at the reset
+=======================================================  =======================
+
+The nominal lead puts the next reference beat at most 80 observation beats
+ahead, so the limit outside a run holds back only a source that runs further
+ahead. Without it, a reference that is discarded while disarmed would catch
+up with its schedule while the observation source stays behind its own after
+waits for gains (section 3).
+
 5 Weight stream
 ===============
 
@@ -399,9 +424,9 @@ also while beats are discarded, and every pair without error sets it to
 zero. It is known from such a pair, or from a reset of both domains
 together, until the observation source leaves a gap, that is until the port
 slice runs empty while the block is ready for a beat, which a source that is
-behind its schedule never does. A core reset alone keeps d, and whether it is
-known. While d is known, the observation first beat is handled as given
-below.
+behind its schedule never does. A core reset alone keeps d and whether it is
+known, and adds the reference beats that it drops. While d is known, the
+observation first beat is handled as given below.
 
 =====================================================  ==============================================
 Reference side at the observation first beat           Observation symbol
@@ -447,12 +472,20 @@ Both rules pair each symbol with its own reference at every offset that
 section 4 allows, from a reference 10 subcarriers ahead (buffer and slice
 full) to one that follows by 14 observation beats. The distance also covers
 an observation source that fell behind its schedule in the first beat's wait
-for gains (section 3), while the reference, discarded during a disarm, kept
-to its own schedule, by up to 32,767 observation beats. This holds across a
-core reset alone, which drops up to 10 reference beats and 4 observation
-beats that d does not count, and the window allows for them. After a reset
-of both domains the sources must lie within the offsets that a run allows,
-as at power-up. The specification, section 7.1, derives both windows.
+for gains (section 3), by up to 32,767 observation beats, and the lead limit
+of section 4 keeps the reference from catching up with its own schedule
+meanwhile. This holds across a core reset alone, which drops up to 4
+observation beats that d does not count.
+
+A reset of both domains sets d to zero while the reference leads by what
+the lead limit then allowed: at most 160 observation beats in a run, and 96
+otherwise. From then to the next pair without error the reference gains at
+most 16 beats on that lead, and each further reset of both domains in that
+time adds at most 16 more. The window holds the own first beat while the
+lead stays within 160 beats: after a reset in a run, and after up to five
+resets in a row outside one. At power-up the sources must lie within the
+offsets that a run allows. The specification, section 7.1, derives both
+windows.
 
 Sums are added only from the first DMRS symbol after arming: a data symbol
 that comes before it is processed but adds nothing.
@@ -566,7 +599,8 @@ Reset                      Outcome
 ``rst_n`` alone            The core disarms at once and loses its configuration copy,
                            weight set state, a deferred ARM or CLEAR, and any symbol
                            in flight. Grid and weight memories keep their contents,
-                           and the reference distance (section 7.1) keeps its count.
+                           and the reference distance (section 7.1) keeps its count,
+                           to which the reference beats dropped are added.
                            A grid read in progress ends with an ERROR response.
                            Stream ports hold ready low
 ``hresetn`` alone          Registers return to their reset values and ``irq`` falls.
@@ -575,7 +609,10 @@ Reset                      Outcome
                            configuration copy that it took at ARM until it has
                            disarmed
 Both                       Both of the above, and the reference distance is set to
-                           zero (section 7.1)
+                           zero. The lead limit (section 4) has kept the reference
+                           within 160 observation beats of the observation, and
+                           until the next pair without error it lets the reference
+                           gain at most 16 beats on that lead (section 7.1)
 =========================  ==================================================================
 
 A command whose handshake a reset of either domain cuts has either reached

@@ -334,23 +334,40 @@ schedule, and it also comes whenever a source stops or restarts its streams,
 which breaks the count. The first seven cycles after a core reset do not
 count, because the port slice refills then. The count and the flag are reset
 to 0 and known only while ``rst_n`` and the fabric reset, synchronized into
-``clk``, are asserted at once. A core reset alone holds them, because while
-disarmed the reference keeps to its schedule and may lead the observation
-by far more than a run allows.
+``clk``, are asserted at once. A core reset alone holds them, and adds 16
+for each reference beat that it drops in the buffer and the port slice and
+for a beat that the slice takes at the reset's first edge, which the slice
+flags for one cycle. The count then stays exact but for the observation
+beats that the reset drops.
+
+The lead of the next reference beat is d plus 16 for each beat in the buffer
+and the port slice. While d is known, the slice's ready register falls when
+one more beat would take the lead past a limit: 160 in RUN, 96 in the other
+states, and 16 from a reset of both domains to the next good pair, which
+sets an exact flag. The ready register also falls in a cycle that takes a
+beat when a second beat would pass the limit, so the lead never passes it.
+The limit does not act while antenna 15 waits in RUN or DRAIN with no beat
+at the head, so it cannot stall a run. Outside RUN the reference would
+otherwise catch up with its schedule while discarded, with the observation
+source up to 186 cycles behind its own for each wait for gains, and a reset
+of both domains would then start d from a lead that the window does not
+hold. 96 leaves the nominal lead, at most 80, untouched.
 
 After ARM the pairing follows the interface document, section 7.1. While d
 is known and exact, a symbol's own reference first beat lies at d = 0 and a
 neighbour's at least 192 beats away (a one-RB symbol). A core reset alone
-drops up to 10 reference beats in the buffer and the port slice, which d
-does not count, and up to 4 observation beats in the port slice, the skid
-register and the count's one-cycle lag, so the own first beat then lies
-anywhere from -160 to +4. After a reset of both domains d starts at 0 with
-the sources within a run's offsets, and the beats lost in the buffer and the
-slice and a reference that follows by up to 14 beats put the own first beat
-anywhere from -160 to +14. The window from -168 to 23 holds all of these
-with 8 beats to spare, which covers the two cycles by which d trails the
-input, and leaves out every neighbour, which then lies at +32 or more or at
--178 or less.
+drops up to 4 observation beats in the port slice, the skid register and the
+count's one-cycle lag, which d does not count, so the own first beat then
+lies anywhere from 0 to +4. A reset of both domains starts d at 0, while the
+next reference beat leads by at most the limit at that moment, 160 in RUN
+and 96 otherwise, and by up to 16 more for each further reset of both
+domains before a good pair. While that lead stays within 160, it and a
+reference that follows by up to 14 beats put the own first beat anywhere
+from -160 to +14. At power-up the sources lie within a run's offsets, which
+gives the same range. The window from -168 to 23 holds all of these with 8
+beats to spare, which covers the two cycles by which d trails the input, and
+leaves out every neighbour, which then lies at +32 or more or at -178 or
+less.
 
 While d is not known, both sources are on their schedules. In ARM_OBSERVE the
 stored first beat is then taken while fewer than 168 observation beats were
