@@ -27,7 +27,52 @@ set faster      {_R _L _L _SL}
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout input_pins} -digits 1 > $build/${stage_output}_before_setup.rpt
 
+# ---------------------------------------------------------------- port budgets as sign-off reads them
+
+# The port budgets refer to the register nearest the mean clock arrival.
+# Sign-off times each corner alone and takes that register at the slow
+# corner, while this session took it with both corners loaded and before the
+# parasitics. A path from an input port is therefore judged later by the
+# difference of the two registers' slow arrivals, and a path to an output
+# port earlier by it.
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set slow_mean [dict get $clock_means slow]
+set ranked {}
+dict for {pin corners} $clock_pins {
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $rising $clock_name slow]} {
+    continue
+  }
+  set offset [expr {abs([dict get $rising $clock_name slow] - $slow_mean)}]
+  lappend ranked [list $offset [get_full_name $pin] $pin]
+}
+set signoff_reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+set flow_reference [lindex [array get ::clock_arrival::chosen clk,*] 1]
+set port_shift [expr {[get_property $signoff_reference arrival_max_rise] - [get_property $flow_reference arrival_max_rise]}]
+puts [format "Port budget reference: %s here, %s at sign-off, %.1f ps later" \
+  [get_full_name $flow_reference] [get_full_name $signoff_reference] [expr {$port_shift * 1e12}]]
+
 # ---------------------------------------------------------------- helpers
+
+proc signoff_slack {path_end} {
+  set slack [$path_end slack]
+  if {[[lindex [[$path_end path] pins] 0] is_top_level_port]} {
+    set slack [expr {$slack - $::port_shift}]
+  }
+  if {[[$path_end pin] is_top_level_port]} {
+    set slack [expr {$slack + $::port_shift}]
+  }
+  return $slack
+}
+
+proc worst_signoff_slack {} {
+  set worst [signoff_slack [lindex [find_timing_paths -path_delay max -group_path_count 1 -path_group clk] 0]]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max [expr {$::margin + abs($::port_shift) * 1e12}] -path_group clk] {
+    set worst [expr {min($worst, [signoff_slack $path_end])}]
+  }
+  return $worst
+}
 
 # The data-path instances of a path, from its endpoint back to the output of
 # the launching register
@@ -79,8 +124,13 @@ proc worst_hold_through {inst} {
 set swapped 0
 set undone  0
 for {set round 1} {$round <= 10} {incr round} {
-  set path_ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                   -slack_max $margin -path_group clk]
+  set path_ends {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max [expr {$margin + abs($port_shift) * 1e12}] -path_group clk] {
+    if {[signoff_slack $path_end] < $margin * 1e-12} {
+      lappend path_ends $path_end
+    }
+  }
   if {[llength $path_ends] == 0} {
     break
   }
@@ -107,9 +157,8 @@ for {set round 1} {$round <= 10} {incr round} {
     }
     incr round_swaps
   }
-  set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -path_group clk] 0]
   puts [format "VT swap round %d: %d endpoints under the margin, %d swaps, worst setup now %.1f ps" \
-          $round [llength $path_ends] $round_swaps [expr {[$worst slack] * 1e12}]]
+          $round [llength $path_ends] $round_swaps [expr {[worst_signoff_slack] * 1e12}]]
   incr swapped $round_swaps
   if {$round_swaps == 0} {
     break
