@@ -18,7 +18,8 @@ read_spef -corner slow $build/5_4_hold.spef
 read_spef -corner fast $build/5_4_hold.spef
 set_propagated_clock [all_clocks]
 
-# Path slacks come in seconds, and -slack_max takes the libraries' ps.
+# Path slacks come in seconds, and -slack_max and pin arrivals take the
+# libraries' ps.
 set margin      $::env(ECO_SETUP_MARGIN)
 set hold_margin [expr {$::env(FAST_HOLD_MARGIN) * 1e-12}]
 set dont_use    $::env(REPAIR_DONT_USE)
@@ -48,15 +49,27 @@ dict for {pin corners} $clock_pins {
 }
 set signoff_reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
 set flow_reference [lindex [array get ::clock_arrival::chosen clk,*] 1]
-set port_shift [expr {[get_property $signoff_reference arrival_max_rise] - [get_property $flow_reference arrival_max_rise]}]
+set port_shift [expr {([get_property $signoff_reference arrival_max_rise] - [get_property $flow_reference arrival_max_rise]) * 1e-12}]
 puts [format "Port budget reference: %s here, %s at sign-off, %.1f ps later" \
   [get_full_name $flow_reference] [get_full_name $signoff_reference] [expr {$port_shift * 1e12}]]
 
 # ---------------------------------------------------------------- helpers
 
+proc starts_at_port {path_end} {
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    if {[$pin is_top_level_port]} {
+      return 1
+    }
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram)} [get_name [[$pin instance] cell]]]} {
+      return 0
+    }
+  }
+  return 0
+}
+
 proc signoff_slack {path_end} {
   set slack [$path_end slack]
-  if {[[lindex [[$path_end path] pins] 0] is_top_level_port]} {
+  if {[starts_at_port $path_end]} {
     set slack [expr {$slack - $::port_shift}]
   }
   if {[[$path_end pin] is_top_level_port]} {
@@ -75,11 +88,14 @@ proc worst_signoff_slack {} {
 }
 
 # The data-path instances of a path, from its endpoint back to the output of
-# the launching register
+# the launching register or to the input port
 proc data_instances {path_end} {
   set names {}
   set pins [[$path_end path] pins]
   foreach pin [lrange $pins 1 end] {
+    if {[$pin is_top_level_port]} {
+      break
+    }
     set inst [$pin instance]
     set cell [get_name [$inst cell]]
     if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram)} $cell]} {
@@ -125,10 +141,12 @@ set swapped 0
 set undone  0
 for {set round 1} {$round <= 10} {incr round} {
   set path_ends {}
+  set from_ports 0
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                       -slack_max [expr {$margin + abs($port_shift) * 1e12}] -path_group clk] {
     if {[signoff_slack $path_end] < $margin * 1e-12} {
       lappend path_ends $path_end
+      incr from_ports [starts_at_port $path_end]
     }
   }
   if {[llength $path_ends] == 0} {
@@ -157,8 +175,8 @@ for {set round 1} {$round <= 10} {incr round} {
     }
     incr round_swaps
   }
-  puts [format "VT swap round %d: %d endpoints under the margin, %d swaps, worst setup now %.1f ps" \
-          $round [llength $path_ends] $round_swaps [expr {[worst_signoff_slack] * 1e12}]]
+  puts [format "VT swap round %d: %d endpoints under the margin (%d from input ports), %d swaps, worst setup now %.1f ps" \
+          $round [llength $path_ends] $from_ports $round_swaps [expr {[worst_signoff_slack] * 1e12}]]
   incr swapped $round_swaps
   if {$round_swaps == 0} {
     break
