@@ -40,7 +40,9 @@ netlists in the sign-off run of the ECO, whose record is in ``runs/eco1.rst``.
 Those named for R56 to R58 passed on the RTL of ``a14aa9d`` and on both
 netlists of run 53 in its sign-off (``runs/release14.rst``).
 Those named for R61 and R62 passed on the RTL of ``a9ce37a`` and on both
-netlists of run 61 in its sign-off (``runs/reset_distance.rst``).
+netlists of run 61 in its sign-off (``runs/reset_distance.rst``), and those
+named for R63 on the RTL of ``e9e4272`` and on both netlists of run 66 in
+its sign-off (``runs/reset_lead.rst``).
 
 2 Findings
 ==========

@@ -80,7 +80,8 @@ chains: chains 0 to 7 on ``clk`` and chain 8 on ``hclk``, both clocks at
 south edge. The scan flip-flops have an inverting output, so a chain of odd
 length returns its pattern inverted. The chains of release 1.3 hold 704 to
 715 flip-flops on ``clk`` and 228 on ``hclk``, 5,894 in all (run 44), and
-those of run 53 hold 707 to 714 and 230, 5,918 in all. Their
+those of run 53 hold 707 to 714 and 230, 5,918 in all, and those of run 66
+(release 1.6) 708 to 723 and 230, 5,945 in all. Their
 order follows the clock tree's leaves, and their ends are port registers
 near the mean clock arrival, so the test program takes the order and the
 lengths from the delivered netlist.
@@ -93,11 +94,11 @@ joins from above. The static IR-drop limit of 3% of the supply on each rail
 is the block's own share: the unit's grid above the block must keep its own
 drop within the rest of the unit's budget, since the drops of the levels
 add. The block's analysis assumes 5 mW for each of the 24 macros and the
-standard-cell power of the sign-off run, 186.6 mW in all at TT on the
-workload in run 61. It found 1.29% (9.06 mV) on VDD and 1.27% (8.87 mV) on
+standard-cell power of the sign-off run, 186.7 mW in all at TT on the
+workload in run 66. It found 1.29% (9.06 mV) on VDD and 1.27% (8.87 mV) on
 VSS there, with the worst drops at weight banks of lanes 2 and 1, fed over the
 block's 16 M9 pin shapes of each rail. Every release since run 23 gives the
-same drops. The map ``runs/ir_drop.png`` is drawn from run 61's tables.
+same drops. The map ``runs/ir_drop.png`` is drawn from run 66's tables.
 
 6 Software
 ==========
@@ -172,7 +173,31 @@ therefore estimates. The standard-cell idle power ratio leaves the macros out.
 9 Releases
 ==========
 
-9.1 Release 1.5
+9.1 Release 1.6
+---------------
+
+The RTL after release 1.5 changes what is seen at the ports in two ways,
+which the interface document states:
+
+* while the reference distance is known, ``ref_tready`` is low while the
+  next reference beat would lead the observation by more than 96
+  observation beats outside a run, 160 in a run, or 16 beyond its lead at a
+  reset of both domains until the next pair without error, so the reference
+  no longer catches up with its schedule while disarmed and a reset of both
+  domains pairs each symbol with its own reference (sections 4, 7.1 and 9);
+* a core reset alone adds the reference beats that it drops to the
+  distance (section 9).
+
+A reference source at the nominal lead is held only from a reset of both
+domains to the next pair without error.
+
+Run 64 lays it out from synthesis with release 1.5's outline, pins and
+constraints, and run 66 continues run 64's database from the hold stage with
+the swap stage of ``e9e4272``, whose ``make signoff`` gives SIGNOFF PASS.
+The port-register skew of ``clk`` is 31.0 ps at SS, 30.6 ps at TT and
+30.0 ps at FF, and the abstract's size and 360 pins equal release 1.2's.
+
+9.2 Release 1.5
 ---------------
 
 The RTL after release 1.4 changes what is seen at the ports in two ways,
@@ -194,7 +219,7 @@ gives SIGNOFF PASS. The port-register skew of ``clk`` is 15.4 ps at SS,
 11.6 ps at TT and 11.3 ps at FF, and the abstract's size and 360 pins equal
 release 1.2's.
 
-9.2 Release 1.4
+9.3 Release 1.4
 ---------------
 
 The RTL after release 1.3 changes what is seen at the ports in three ways,
@@ -218,7 +243,7 @@ constraints, and the release sign-off at ``7a45182`` (run 60) gives SIGNOFF
 PASS. The port-register skew of ``clk`` is 31.9 ps at SS, 17.2 ps at TT and
 11.8 ps at FF, and the abstract's size and 360 pins equal release 1.2's.
 
-9.3 Release 1.3
+9.4 Release 1.3
 ---------------
 
 Release 1.3 is built from synthesis with the layer disable in the RTL, and
@@ -245,7 +270,7 @@ The scan order differs from release 1.2's, since the chains follow the
 clock tree's leaves (section 4). The setup slack at SS is +3.7 ps, below
 release 1.2's +18.8 ps (``runs/release13.rst``).
 
-9.4 Release 1.2
+9.5 Release 1.2
 ---------------
 
 Release 1.2 is release 1.1 with the layer disable of the specification,

@@ -784,25 +784,23 @@ extracted parasitics. The testbench's workload run gives the activity of two
 windows. The disarmed window runs from 328 to 6,110 ns (6,145 cycles, four
 symbol times of 1,536 cycles) with both streams valid, and the load window
 from 7,172 to 17,700 ns (11,188 cycles) of sustained armed traffic. Every
-one of the 188,993 cell pins is annotated from the trace in both windows.
+one of the 217,375 cell pins is annotated from the trace in both windows.
 The 24 macros are left out, because their power comes from a typical-only
-view. The following table gives run 57, with run 53 beside it.
+view. The following table gives run 66, with run 61's ratio beside it.
 
 =======  ==============  ==============  =========  ============  ==========
-Corner   Disarmed (mW)   Load (mW)       Ratio      Run 53        Limit
+Corner   Disarmed (mW)   Load (mW)       Ratio      Run 61        Limit
 =======  ==============  ==============  =========  ============  ==========
-TT       3.196           27.148          11.77%     11.28%        15%
-SS       3.396           22.406          15.16%     14.19%        given only
+TT       3.289           27.219          12.09%     11.45%        15%
+SS       3.540           22.529          15.72%     14.53%        given only
 =======  ==============  ==============  =========  ============  ==========
 
-From run 53 the disarmed figure rose by 0.05 mW and the load figure fell by
-0.79 mW. The RTL between them adds the reference buffer's distance count,
-which runs while disarmed, and synthesis gave smaller lanes; how much of each
-change comes from which was not measured. At SS the ratio lies over 15%,
-where the limit is not given. Clock power was about half of
-the disarmed figure in run 30 (1.38 of 3.02 mW at TT).
-The activity comes from a simulation without cell delays, so
-glitch power is left out of both windows.
+The RTL between runs 61 and 66 adds the reference lead limit, whose port
+slice keeps its clock while it holds a beat, and the layout is new. How much
+of the rise comes from each was not measured. At SS the ratio lies over 15%, where the limit
+is not given. Clock power is 1.48 of the 3.29 mW of the disarmed figure at
+TT. The activity comes from a simulation without cell delays, so glitch
+power is left out of both windows.
 
 12 Verification
 ===============

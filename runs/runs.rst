@@ -164,6 +164,17 @@ Run    RTL                     Flow                Stage       WNS clk    TNS   
                                                    sign-off
 63     ``6cbf49a``             run 61's build      release     +21.2      0.0        +4.3       --          0    8,067          51.5    6.1    ``reset_distance.rst``
                                                    sign-off
+64     ``a439e1d``             ``a439e1d`` to      synthesis   +7.8       0.0        +3.5       0           0    8,122          51.6    8.3    ``reset_lead.rst``
+                               views, ``e4a9d1d``  to
+                               sign-off            sign-off
+65     ``e4a9d1d``             run 64's build      record      --         --         --         --          --   --             --      --     ``reset_lead.rst``
+                                                   sign-off,
+                                                   stopped
+66     ``a439e1d``             ``e9e4272`` from    swap to     +20.6      0.0        +3.5       --          0    8,122          51.6    8.3    ``reset_lead.rst``
+                               run 64's hold       sign-off
+                               stage
+67     ``e9e4272``             run 66's build      record      +20.6      0.0        +3.5       --          0    8,122          51.6    8.3    ``reset_lead.rst``
+                                                   sign-off
 =====  ======================  ==================  ==========  =========  =========  =========  ==========  ===  =============  ======  =====  ===========================
 
 Run 4 is ``bash .ci/run`` on a clean checkout of ``fa8bebd`` with an empty
@@ -263,28 +274,39 @@ on copies of run 44's databases, none of which is in the flow, and runs 47
 and 48 give the flow's figures after the ECO round. Runs 49 and 50 are
 ``signoff run --record`` and ``--release`` on run 44's build.
 
+Runs 64 to 68 are release 1.6, recorded in ``reset_lead.rst``. Run 64's
+setup at SS was +7.8 ps, below release 1.2's bar of +15 ps, so its record
+run 65 was stopped and its own checks were left unfinished. Run 66 copied
+run 64's build folder and ran ``make views`` at ``e9e4272``, which changes
+only the swap stage's script, so make redid the swap stage, the final
+database and the views. A clean checkout of ``e9e4272`` builds run 64's
+stages up to the hold database and then run 66's, at the pinned eight
+threads; that whole build was not run.
+
 2 Current layout
 ================
 
-Run 61 is release 1.5's layout, ``build/mottramite_evm/final.odb`` and
-``final.gds``, built by ``make views`` from a clean checkout of ``093b30e``
-and signed off by ``make signoff`` at ``a9ce37a``. Its figures are given
-below, from the sign-off run unless a script is named.
+Run 66 is release 1.6's layout, ``build/mottramite_evm/final.odb`` and
+``final.gds``. Run 64 built it by ``make views`` from a clean checkout of
+``a439e1d``, and run 66 continued run 64's database from the hold stage with
+the swap stage of ``e9e4272``, and was signed off by ``make signoff`` at
+``e9e4272``. Its figures are given below, from the sign-off run unless a
+script is named.
 
 =================================  ==========================================
 Figure                             Value
 =================================  ==========================================
-Cells after synthesis              53,837 (Yosys, flat netlist)
-Cells after routing                61,761 placed cells (sign-off's count)
-Scan flip-flops                    5,943 in 9 chains (``make scan-shift``)
+Cells after synthesis              53,989 (Yosys, flat netlist)
+Cells after routing                61,973 placed cells (sign-off's count)
+Scan flip-flops                    5,945 in 9 chains (``make scan-shift``)
 Core                               347.058 x 140.400 um (48,727 um2), die
                                    50,851 um2
-Utilization                        51.5% routed
-Setup, ``clk`` at SS               +21.2 ps
-Hold, worst                        +4.3 ps at FF, both modes
+Utilization                        51.6% routed
+Setup, ``clk`` at SS               +20.6 ps
+Hold, worst                        +3.5 ps at FF, both modes
 Router markers, DRC, LVS           0; ``drc`` and ``lvs`` pass
 Static IR drop                     1.29% on VDD, 1.27% on VSS
-SLVT share                         6.1% of the cells (limit 32%)
-Verdict                            SIGNOFF PASS (``--release`` run 63 at
-                                   ``6cbf49a``)
+SLVT share                         8.3% of the cells (limit 32%)
+Verdict                            SIGNOFF PASS (``make signoff`` at
+                                   ``e9e4272``)
 =================================  ==========================================
