@@ -193,7 +193,8 @@ domains to the next pair without error.
 
 Run 64 lays it out from synthesis with release 1.5's outline, pins and
 constraints, and run 66 continues run 64's database from the hold stage with
-the swap stage of ``e9e4272``, whose ``make signoff`` gives SIGNOFF PASS.
+the swap stage of ``e9e4272``. The release sign-off at ``0a15350`` (run 68)
+gives SIGNOFF PASS.
 The port-register skew of ``clk`` is 31.0 ps at SS, 30.6 ps at TT and
 30.0 ps at FF, and the abstract's size and 360 pins equal release 1.2's.
 

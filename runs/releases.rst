@@ -30,9 +30,32 @@ Release  Commit       Run          Content
                                    after routing, port registers on leaves near their clock's mean
 1.5      ``6cbf49a``  61, 63       Reference distance kept through a core reset alone, recovery
                                    past a last flag that failed its pair
+1.6      ``0a15350``  66, 68       Reference lead limit for resets of both domains, dropped
+                                   reference beats counted at a core reset, swap stage judging
+                                   port paths against sign-off's reference register
 =======  ===========  ===========  =================================================================
 
-2 Release 1.5
+2 Release 1.6
+=============
+
+Run 64 built the RTL of ``a439e1d``, which mends the pairing after a reset
+of both domains (design review R63), from synthesis with release 1.5's flow,
+and signed off with setup at SS of +7.8 ps, below release 1.2's bar of
++15 ps. Run 66 continued its database from the hold stage with the swap
+stage of ``e9e4272``, and ``make signoff`` at ``e9e4272`` passed with every
+own check (``runs/reset_lead.rst``). ``signoff run --record`` on its build
+wrote ``runs/signoff.csv`` (run 67). The release sign-off at ``0a15350``
+on the same build (run 68) gave:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup at SS is +20.6 ps, above the bar, and the port-register skew is
+31.0 ps at SS.
+
+3 Release 1.5
 =============
 
 Run 61 built the RTL of ``093b30e``, which mends two pairing faults of
@@ -50,7 +73,7 @@ same build (run 63) gave:
 Setup at SS is +21.2 ps, above release 1.2's bar of +15 ps, and the
 port-register skew is 15.4 ps at SS.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
 Run 53 built the first mends of the pairing and of the reset views from
@@ -68,7 +91,7 @@ at ``7a45182`` on its build (run 60) gave:
 Setup at SS is +21.5 ps, which meets release 1.2's bar of +15 ps, and the
 port-register skew is 31.9 ps at SS. Every own check passed in run 57.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 is function-equal to release 1.2, with the same testbench, and
@@ -91,10 +114,10 @@ Setup at SS is +3.7 ps against release 1.2's bar of +15 ps, which stands in
 buffers on SI pins fell from 4,168 to 35 (bar 1,042).
 
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Content
+6.1 Content
 -----------
 
 Release 1.2 holds release 1.1's RTL, constraints and flow unchanged, and
@@ -107,7 +130,7 @@ registers, with no release cell moved, removed or resized. At its commit,
 1.1's ``final.odb`` in ``build/mottramite_evm_eco1/``, and runs both sign-off
 configurations and both sets of own checks. The record is ``runs/eco1.rst``.
 
-5.2 Verdicts
+6.2 Verdicts
 ------------
 
 ``signoff run signoff/mottramite_evm_eco1.toml --release`` on a checkout of
@@ -141,11 +164,11 @@ build gave (run 41)::
     SIGNOFF PASS mottramite_evm_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-5.3 Open items of release 1.2
+6.3 Open items of release 1.2
 -----------------------------
 
 * Five mutants survive, within the bars (26 of 30, at the bar of 26; 19 of
-  20 in control). Four are release 1.1's (section 5.2). The fifth inverts
+  20 in control). Four are release 1.1's (section 6.2). The fifth inverts
   bit 5 of the CLEAR row address in the grid, and is not caught because
   CLEAR writes zero to every row and the order of its rows is free by the
   specification.
@@ -160,10 +183,10 @@ build gave (run 41)::
 * Release 1.1's open items stand for release 1.2 as well, since the ECO
   keeps its clock tree and hold buffers.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Verdicts
+7.1 Verdicts
 ------------
 
 ``signoff run signoff/mottramite_evm.toml --release`` on a checkout of
@@ -175,7 +198,7 @@ build gave (run 41)::
 On release 1.2's checkout ``50e49cc``, with the same build, release 1.1's
 configuration gave the same verdict again (run 39).
 
-6.2 Open items of release 1.1
+7.2 Open items of release 1.1
 -----------------------------
 
 * The SRAM-input hold buffers were not brought to a quarter of run 23's
@@ -202,7 +225,7 @@ configuration gave the same verdict again (run 39).
 * The Liberty views carry no OCV derate, which at SS is up to about 37 ps
   on a port path (``doc/integration.rst``).
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 ``signoff run signoff/mottramite_evm.toml --release`` on a checkout of

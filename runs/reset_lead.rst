@@ -29,6 +29,10 @@ Run    Command and commit                             Result
        ``make signoff`` at ``e9e4272``                case failed as it must
 67     ``signoff run --record`` at ``e9e4272`` on     SIGNOFF PASS, 28 passed, figures written
        run 66's build                                 to ``runs/signoff.csv``
+68     ``signoff run --release`` at ``0a15350`` on    SIGNOFF PASS, 29 passed: release 1.6
+       run 66's build
+69     ``make views`` from a clean checkout of        The same netlist, DEF, LEF and views as run
+       ``e9e4272`` into an empty build folder         66; SPEF and GDS differ only in their dates
 =====  =============================================  =============================================
 
 Only the testbench and the documents change between ``a439e1d`` and
@@ -180,5 +184,5 @@ register tree's delay chain; the ECO rounds and the swap stage recovered it.
 Not run: more resets of both domains in a row than the lead limit allows
 for, and the slipping combination of interface section 7.2. Coverage misses
 the saturation of the distance count and of the lead that a core reset adds
-to it (four lines and three branches of ``rtl/evm_ref_fifo.sv``). Run 66's
-build was not rebuilt from a clean checkout of ``e9e4272``.
+to it (four lines and three branches of ``rtl/evm_ref_fifo.sv``). Run 69's
+rebuild of ``e9e4272`` had no sign-off run of its own.

@@ -175,6 +175,10 @@ Run    RTL                     Flow                Stage       WNS clk    TNS   
                                stage
 67     ``e9e4272``             run 66's build      record      +20.6      0.0        +3.5       --          0    8,122          51.6    8.3    ``reset_lead.rst``
                                                    sign-off
+68     ``0a15350``             run 66's build      release     +20.6      0.0        +3.5       --          0    8,122          51.6    8.3    ``reset_lead.rst``
+                                                   sign-off
+69     ``a439e1d``             ``e9e4272``         synthesis   +20.6      0.0        +3.5       0           0    8,122          51.6    8.3    ``reset_lead.rst``
+                                                   to views
 =====  ======================  ==================  ==========  =========  =========  =========  ==========  ===  =============  ======  =====  ===========================
 
 Run 4 is ``bash .ci/run`` on a clean checkout of ``fa8bebd`` with an empty
@@ -274,14 +278,18 @@ on copies of run 44's databases, none of which is in the flow, and runs 47
 and 48 give the flow's figures after the ECO round. Runs 49 and 50 are
 ``signoff run --record`` and ``--release`` on run 44's build.
 
-Runs 64 to 68 are release 1.6, recorded in ``reset_lead.rst``. Run 64's
+Runs 64 to 69 are release 1.6, recorded in ``reset_lead.rst``. Run 64's
 setup at SS was +7.8 ps, below release 1.2's bar of +15 ps, so its record
 run 65 was stopped and its own checks were left unfinished. Run 66 copied
 run 64's build folder and ran ``make views`` at ``e9e4272``, which changes
 only the swap stage's script, so make redid the swap stage, the final
-database and the views. A clean checkout of ``e9e4272`` builds run 64's
-stages up to the hold database and then run 66's, at the pinned eight
-threads; that whole build was not run.
+database and the views. Run 69 is ``make views`` from a clean checkout of
+``e9e4272`` into an empty build folder at eight threads. Its stage figures,
+netlist, DEF, LEF and timing views equal run 64's up to the hold database
+and run 66's after it, its SPEF differs only in its date line, and its GDS
+only in its date records, so release 1.6 rebuilds from its commit. Its
+figures in the table are the flow's and run 66's sign-off's, since no
+sign-off run was made on its build.
 
 2 Current layout
 ================
@@ -307,6 +315,6 @@ Hold, worst                        +3.5 ps at FF, both modes
 Router markers, DRC, LVS           0; ``drc`` and ``lvs`` pass
 Static IR drop                     1.29% on VDD, 1.27% on VSS
 SLVT share                         8.3% of the cells (limit 32%)
-Verdict                            SIGNOFF PASS (``make signoff`` at
-                                   ``e9e4272``)
+Verdict                            SIGNOFF PASS (``--release`` run 68 at
+                                   ``0a15350``)
 =================================  ==========================================

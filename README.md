@@ -21,13 +21,15 @@ macros in two back-end columns (`make layout-image`).
 
 ## Targets and results
 
-The table gives the specification's targets against run 66. Run 64 built
-the RTL of `a439e1d` by `make views` from a clean checkout into an empty
-build folder. Run 66 continued run 64's database from the hold stage with the
-swap stage of `e9e4272`, and `make signoff` at `e9e4272` signed it off
-(`runs/reset_lead.rst`). Timing is sign-off's, with extracted parasitics and
-5% OCV. Figures that cross a macro rest on its typical-only model and are
-estimates.
+The table gives the specification's targets against run 66. Run 64 built the
+RTL of `a439e1d` by `make views` from a clean checkout into an empty build
+folder. Run 66 continued run 64's database from the hold stage with the swap
+stage of `e9e4272`, and `make signoff` at `e9e4272` signed it off
+(`runs/reset_lead.rst`). Run 69, `make views` from a clean checkout of
+`e9e4272` into an empty build folder, gave the same netlist, DEF, LEF and
+timing views, and a SPEF and GDS that differ only in their dates. Timing is
+sign-off's, with extracted parasitics and 5% OCV. Figures that cross a macro
+rest on its typical-only model and are estimates.
 
 | Target | Limit | Measured (run 66) |
 |---|---|---|
@@ -51,16 +53,17 @@ estimates.
 
 ## Status
 
-Run 66 is signed off. `make signoff` at `e9e4272` on its build gave:
+Run 66 is signed off. `signoff run --release` at `0a15350` on its build
+(run 68) gave:
 
-    PASS  slack        42 of 42 items passed, 383 s
-    PASS  clocks       16 of 16 items passed, 730 s
+    PASS  slack        42 of 42 items passed, 677 s
+    PASS  clocks       16 of 16 items passed, 1172 s
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS mottramite_evm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-This is release 1.6. While the pairing distance is known,
-`ref_tready` holds the reference within a lead limit, so that a reset of both
-domains, also while the observation source is behind its schedule after
+This is release 1.6 (`0a15350`). While the pairing distance is known,
+`ref_tready` holds the reference within a lead limit, so that a reset of
+both domains, also while the observation source is behind its schedule after
 waits for gains, pairs each symbol with its own reference, and a core reset
 alone adds the reference beats that it drops to the distance (interface
 document, sections 4, 7.1 and 9). Setup at SS is +20.6 ps, above release
@@ -114,14 +117,15 @@ Open items:
   by the tree stage's SRAM-column and port-register steps (`flow/cts.tcl`).
   The changes since release 1.5 add none (`duplicates --change --base
   8462094`).
-- `bash .ci/run` passed 8 of 8 steps on a clean checkout of `6cbf49a` with an
-  empty home folder in 21 min 31 s, at `THREADS=6` beside the release
-  sign-off run.
+- `bash .ci/run` passed 8 of 8 steps on a clean checkout of `0a15350` with an
+  empty home folder in 23 min 54 s, at `THREADS=3` beside the release
+  sign-off run and run 69.
 
 ## Releases
 
 | Release | Commit | Run | Verdict | Build |
 |---|---|---|---|---|
+| 1.6 | `0a15350` | 66, 68 | SIGNOFF PASS | `make signoff` at `0a15350` |
 | 1.5 | `6cbf49a` | 61, 63 | SIGNOFF PASS | `make signoff` at `6cbf49a` |
 | 1.4 | `7a45182` | 57, 60 | SIGNOFF PASS | `make signoff` at `7a45182` |
 | 1.3 | `59b44de` | 44, 50 | SIGNOFF PASS; setup at SS below the +15 ps bar | `make signoff` at `59b44de` |
